@@ -1,0 +1,427 @@
+Kilgore-JTL ports and registers
+===============================
+
+Kilgore-JTL takes eight lanes of decoded JESD204B octets from the link layer, holds each lane in an
+elastic buffer until the SYSREF-aligned release point, and presents the samples as rows of 24 slots on
+a gapped clock. This document gives what is seen at the ports and in the registers. Sizes, the
+pipeline and the legal modes are derived in the specification (:doc:`specification`), whose
+definitions of frame order, read lead, read advance and candidate positions are used here.
+
+Cycles are counted on ``dclk``: cycle *n* is the period that follows rising edge *n*, and a register
+loaded in cycle *n* shows its new value in cycle *n* + 1.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 6 10 54
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``dclk``
+     - 1
+     - in
+     -
+     - device and link clock, 80 MHz
+   * - ``drst_n``
+     - 1
+     - in
+     - async
+     - reset of the ``dclk`` and ``gclk`` logic, active low
+   * - ``lane_data``
+     - 256
+     - in
+     - dclk
+     - lane *p* word in ``lane_data[32p+31:32p]``, first octet in bits 31 to 24
+   * - ``lane_valid``
+     - 8
+     - in
+     - dclk
+     - lane *p* word is valid
+   * - ``lane_somf``
+     - 8
+     - in
+     - dclk
+     - lane *p* word is the first word of a multiframe
+   * - ``sysref``
+     - 1
+     - in
+     - dclk
+     - SYSREF, at least two cycles wide
+   * - ``smp_data``
+     - 384
+     - out
+     - gclk
+     - slot *s* in ``smp_data[16s+15:16s]``, slot 0 the earliest sample
+   * - ``smp_fstart``
+     - 1
+     - out
+     - gclk
+     - the row on ``smp_data`` is the first row of a multiframe
+   * - ``smp_gclk_en``
+     - 1
+     - out
+     - dclk
+     - the rising ``dclk`` edge that ends this cycle is a ``gclk`` edge
+   * - ``fclk``
+     - 1
+     - in
+     -
+     - pass-through clock, 90 MHz
+   * - ``frst_n``
+     - 1
+     - in
+     - async
+     - reset of the pass-through, active low
+   * - ``pt_in_data``, ``pt_in_valid``
+     - 160, 1
+     - in
+     - fclk
+     - pass-through input
+   * - ``pt_out_data``, ``pt_out_valid``
+     - 160, 1
+     - out
+     - fclk
+     - pass-through output, three ``fclk`` cycles later
+   * - ``pclk``
+     - 1
+     - in
+     -
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - 1
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1 each
+     - in
+     - pclk
+     - APB control
+   * - ``apb_paddr``
+     - 12
+     - in
+     - pclk
+     - byte address, bits 1 and 0 ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - 32 each
+     - in, out
+     - pclk
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - 1 each
+     - out
+     - pclk
+     - APB response
+   * - ``apb_irq``
+     - 1
+     - out
+     - pclk
+     - interrupt, active high, level
+   * - ``scan_en``, ``test_mode``
+     - 1 each
+     - in
+     -
+     - 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - 8 each
+     - in, out
+     -
+     - scan chains
+
+Every output is driven from a register (``smp_gclk_en`` from the gap enable register, the APB
+outputs from the response registers).
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock,
+so the logic behind it leaves reset on the second rising edge after the port rises. In test mode the
+synchronizers are bypassed.
+
+``drst_n`` alone
+  The lane, buffer, crossbar, multiframe timer and sample logic return to reset. The active mode
+  returns to its reset value (link disabled, every lane disabled), the pending set is cleared,
+  SYSREF arming and capture are cleared, ``smp_gclk_en`` is 0 and ``smp_data`` and ``smp_fstart``
+  are 0. The LMFC restarts with count 0 in the first cycle after the synchronizer releases. The APB
+  registers keep their values, and STATUS.DCLK_RESET is 1 while the ``dclk`` logic is in reset,
+  including its synchronizer. Software must commit a mode again after the reset.
+
+``presetn`` alone
+  The APB registers return to their reset values (including ERROR and IRQ_ENABLE). The active mode,
+  a pending set already delivered to ``dclk``, SYSREF arming and the data path are not affected. A
+  commit or arm that is in flight when ``presetn`` falls is either delivered whole, with the values
+  written before the commit, or not at all.
+
+``frst_n`` alone
+  The pass-through valid flags return to 0. Nothing else is affected.
+
+No port accepts a transfer while the logic behind it is in reset. Lane words and SYSREF edges are
+ignored while the ``dclk`` logic is in reset. ``pt_in_valid`` is ignored while the pass-through is in
+reset. An APB access is not completed (``apb_pready`` stays 0) while the APB logic is in reset, and
+an access whose setup phase falls in reset completes once the reset has been released.
+
+Lane input
+----------
+
+Lane *p* delivers one 32-bit word in each cycle in which ``lane_valid[p]`` is 1. Its octets are in
+lane order, first octet in bits 31 to 24. ``lane_somf[p]`` marks the first word of a multiframe and
+is only read with ``lane_valid[p]``.
+
+A lane is written into its buffer only while it belongs to the pending or the active set, and for one
+multiframe after it leaves the active set. A lane enters sync at a valid start-of-multiframe word,
+which is written at address 0, and each following valid word is written at the next address. A cycle
+with ``lane_valid[p]`` at 0 takes the lane out of sync, and words are ignored until the next valid
+start-of-multiframe word. LANE_STATUS shows the sync state.
+
+A word presented in cycle *a* is written into the buffer at the end of cycle *a* + 1 and read at the
+end of the cycle in which its read address is loaded plus one. The release delay of a word is the
+number of cycles from its write to its read. Each lane is read from its first read cycle onwards
+(the cycle in which read index -advance is presented, see the specification). The start-of-multiframe
+word of each multiframe must give a release delay of 1 to W - 1 cycles. In terms of first read cycles
+this is the lane error rule:
+
+- While a lane is in sync, exactly one valid start-of-multiframe word must be presented strictly
+  between two consecutive first read cycles of that lane.
+- A start-of-multiframe word presented in a first read cycle, two of them between consecutive first
+  read cycles, or none between two first read cycles of a lane that stayed in sync, sets that lane's
+  bit in ERROR.LANE_SKEW.
+
+A word is delivered only when it was received valid and in sync, in the multiframe that the read
+expects, and not in an empty multiframe of a mode change. A row is delivered only when every lane word
+that carries one of its octets is delivered. From the first row of a multiframe that is not
+delivered, no later row of that multiframe is delivered, and ``gclk`` has no edge for them. Every row
+that is delivered leaves exactly once.
+
+SYSREF and the LMFC
+-------------------
+
+``sysref`` is registered at the pad. A rising edge of SYSREF is a cycle *a* in which ``sysref`` is 1
+on the port after a cycle in which it was 0.
+
+After ``drst_n`` the LMFC count is 0 in the first cycle out of reset and counts modulo W of the active
+mode. A cycle with count 0 is an LMFC boundary.
+
+Arming is a one-shot capture, the programmable capture described in the reference article on
+JESD204B subclass 1 and subclass 2 deterministic latency, section "SYSREF capture options". Writing
+CONTROL.ARM arms the capture. The next rising edge of SYSREF, at cycle *a*, is captured: the LMFC
+count becomes 0 in cycle *a* + 2, so that cycle and every W cycles after it are boundaries, the
+capture disarms, and STATUS.CAPTURED is set. Arming while armed has no further effect. A capture also
+restarts the cycle count used for mode changes (below), and a running read schedule restarts at the
+new boundaries, so rows of the multiframe in progress may be lost.
+
+After a capture, every later rising edge of SYSREF is monitored against the LMFC, as in the same
+article's valid window around the LMFC. The edge's phase is the LMFC count in cycle *a* + 2, recorded
+in SYSREF_STATUS.PHASE. The edge is in the window when the phase is at most WINDOW or at least
+W - WINDOW. An edge outside the window sets ERROR.SYSREF_WINDOW. Monitoring never moves the LMFC.
+SYSREF_STATUS.EDGES counts the edges seen since the last capture, saturating at 65,535. Edges before
+the first capture are ignored.
+
+Sample output
+-------------
+
+A row is 24 samples in frame order, slot 0 the earliest. A 16-bit sample fills its slot, most
+significant bit in bit 15. A 12-bit sample is aligned to bit 15, with bits 3 to 0 at 0. Tail bits are
+never output.
+
+``gclk`` is ``dclk`` passed by the output gate. It has a rising edge at the end of cycle *c* exactly
+when ``smp_gclk_en`` is 1 in cycle *c*, and that edge launches one row onto ``smp_data``, where it
+stays until the next ``gclk`` edge. ``smp_fstart`` is 1 with the first row of each multiframe and 0
+with the others. The row of a multiframe at LMFC boundary B that completes with frame word z is on the
+port from cycle B + RBD - lead + z + 5, so the first row of every multiframe is on the port from cycle
+B + RBD + 5 in every mode. In each multiframe the pattern of ``gclk`` edges is the same, and its duty
+is 4L / (3N') for exact packing.
+
+The latency count of a row is the cycle in which it is first on the port, less the cycle in which a
+lane word read in its completing cycle was presented, less that word's release delay. It is 5 in
+every mode.
+
+Pass-through
+------------
+
+``pt_in_data`` and ``pt_in_valid`` pass three ``fclk`` registers and appear on ``pt_out_data`` and
+``pt_out_valid`` three ``fclk`` cycles later, unchanged. The pass-through shares nothing with the
+other clocks. ``pt_out_data`` is undefined until a word has passed after reset.
+
+APB access
+----------
+
+The register file follows APB (AMBA 3). Every output is registered. The response of an access is
+computed at the end of the first cycle in which ``apb_psel`` is 1 and no response is being given, so
+an ordinary access completes in its first access cycle, without a wait state. A write takes effect,
+and a read samples its register, at that same edge.
+
+- A write to CONTROL with COMMIT or ARM at 1 waits (``apb_pready`` 0) until the request has been
+  answered by the ``dclk`` side, then completes. ``apb_pslverr`` is 1 if the request was refused.
+- An access to an address outside the map completes with ``apb_pslverr`` 1 and has no effect.
+- Writes to read-only registers and reserved bits are ignored. Reserved bits read 0.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 62
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+   * - 0x000
+     - ID
+     - RO
+     - 0x4A544C01
+   * - 0x004
+     - CONTROL
+     - WO
+     - reads 0
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x00000000, DCLK_RESET as the ``dclk`` reset state
+   * - 0x00C
+     - ERROR
+     - W1C
+     - 0x00000000
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0x00000000
+   * - 0x014
+     - LANE_STATUS
+     - RO
+     - 0x00000000
+   * - 0x018
+     - SYSREF_STATUS
+     - RO
+     - 0x00000000
+   * - 0x020
+     - MODE_FRAME
+     - RW
+     - 0x00010107
+   * - 0x024
+     - MODE_MULTIFRAME
+     - RW
+     - 0x01000017
+   * - 0x028
+     - MODE_TAIL
+     - RW
+     - 0x00000000
+   * - 0x02C
+     - MODE_LANES
+     - RW
+     - 0x00FAC688
+   * - 0x030
+     - MODE_ADVANCE
+     - RW
+     - 0x00000000
+   * - 0x034
+     - MODE_WINDOW
+     - RW
+     - 0x00000001
+   * - 0x040 to 0x054
+     - ACTIVE_FRAME, ACTIVE_MULTIFRAME, ACTIVE_TAIL, ACTIVE_LANES, ACTIVE_ADVANCE, ACTIVE_WINDOW
+     - RO
+     - the active set, laid out as MODE_FRAME to MODE_WINDOW; 0x00000000 while the ``dclk`` logic is
+       in reset and before the first status snapshot
+
+CONTROL
+  Bit 0 COMMIT: 1 delivers the mode registers (MODE_FRAME to MODE_WINDOW) to the ``dclk`` side as the
+  pending set. Bit 1 ARM: 1 arms the SYSREF capture. With both bits at 1, both requests are made and
+  the access completes when both are answered.
+
+STATUS
+  Bit 0 DCLK_RESET, bit 1 ARMED, bit 2 CAPTURED, bit 3 PENDING (a set waits to become active), bit 4
+  SCHEDULED (its boundary has been chosen), bit 5 RUNNING (the active set has ENABLE at 1).
+
+ERROR
+  Bit 0 SYSREF_WINDOW, bit 1 UNPACK_MISS (a row needed a position outside the candidate list, and
+  its slots were output as 0), bit 2 DROPPED (valid data in the empty multiframe of a mode change),
+  bits 15 to 8 LANE_SKEW, one per physical lane. Each bit is set by its event and cleared by writing
+  1. An event in the same cycle as the clearing write leaves the bit set.
+
+IRQ_ENABLE
+  The same bits as ERROR. ``apb_irq`` is 1 while any enabled ERROR bit is 1, one ``pclk`` cycle after
+  the bits change.
+
+LANE_STATUS
+  Bits 7 to 0: lane in sync, one per physical lane.
+
+SYSREF_STATUS
+  Bits 7 to 0 PHASE of the last monitored edge, bits 31 to 16 EDGES.
+
+MODE_FRAME
+  Bits 2 to 0 L - 1, bit 8 NP16 (1 for N' = 16, 0 for N' = 12), bits 23 to 16 F - 1.
+
+MODE_MULTIFRAME
+  Bits 4 to 0 K - 1, bits 15 to 8 RBD in cycles, bits 27 to 24 LEAD in cycles.
+
+MODE_TAIL
+  Bits 7 to 0 N, the samples in one lane's frame when frames carry tail bits, 0 for exact packing.
+
+MODE_LANES
+  Bits 23 to 0 LANE_MAP, the physical lane of logical lane *l* in bits 3l+2 to 3l. Bit 31 ENABLE.
+
+MODE_ADVANCE
+  Bits 15 to 0, the read advance of physical lane *p* in bits 2p+1 to 2p.
+
+MODE_WINDOW
+  Bits 7 to 0 WINDOW, the SYSREF window half-width in cycles.
+
+The mode registers hold the values to be committed, and are not checked by the hardware. LEAD,
+the advances and N are derived from L, M, S, N', F and K as the specification says, and the reference
+model computes them. M and S reach the hardware only through F, N and LEAD. A mode outside the legal
+set, or one that the candidate lists do not cover, gives undefined rows (a missing candidate also sets
+UNPACK_MISS).
+
+Status crossing
+  STATUS (but DCLK_RESET), LANE_STATUS, SYSREF_STATUS, ACTIVE_* and the events behind ERROR reach the
+  APB side as one snapshot, refreshed continuously by a four-phase handshake (about every 10 ``pclk``
+  cycles). A read returns the last complete snapshot, so a read that races an update returns the
+  snapshot before or after it, never a mixture. Events are never lost or counted twice.
+
+Commits and mode changes
+------------------------
+
+A commit delivers the mode registers as one set over a four-phase handshake. The values are copied at
+the commit into transfer registers that ``presetn`` does not clear, and the ``dclk`` side copies them
+only while the request is up. Outcomes where requests meet:
+
+- A commit while no set is scheduled replaces the pending set, whether or not one was pending.
+- A commit while a set is SCHEDULED is refused (``apb_pslverr``) and has no effect.
+- A commit or an arm while STATUS.DCLK_RESET is 1, or while the ``dclk`` logic enters reset before
+  answering, is refused and has no effect; nothing is replayed when the reset ends.
+- An arm while armed completes normally and changes nothing.
+- A second commit or arm waits until the handshake of the previous one has returned to idle.
+
+A pending set becomes active at an LMFC boundary of the active mode. First the cycle count since the
+last capture (or since the ``dclk`` reset, before any capture) is reduced modulo the new multiframe
+length W_new, which takes about 70 cycles. The set is then scheduled at the first boundary D of the
+active mode at which D + 4 W_old has a count that is a multiple of W_new, and becomes active at
+B = D + 4 W_old. The count is 64 bits wide and never wraps in practice. The transmitter's LMFC and
+ours therefore stay aligned across a change of multiframe length.
+
+Every change needs one empty multiframe: the last multiframe of the old length, counted on each lane
+from its own start-of-multiframe. This is the multiframe that the old schedule would read from lane
+*p*'s first read cycle B - W_old + RBD_old - LEAD_old - advance_old[p]. A relink gives such a gap. Its
+words are never delivered, and a valid start-of-multiframe received for it sets ERROR.DROPPED. The read
+schedule of the new mode starts three cycles before B + RBD_new - LEAD_new, and the old schedule ends
+there. The specification states when the two schedules do not overlap, and the reference model checks
+it for a given pair of modes.
+
+A lane's write gate opens when it enters the pending set, and closes one multiframe after it leaves
+the active set. The read, staging and crossbar stages each use the mode of the multiframe that they
+hold, so a change moves through the pipeline with its data and the latency does not change when RBD
+does not.
+
+Test ports
+----------
+
+In functional operation ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at 1 every clock gate
+is open, every reset synchronizer passes its port, and both SRAM ports are deselected. The scan chains
+run from ``scan_in[c]`` to ``scan_out[c]`` while ``scan_en`` is 1; before the chains are stitched,
+``scan_out`` is 0.
