@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan,
+and a second time later on the same basis. Each finding below is a case worked through the plan that
+broke it. The table gives the case, its severity, the fix now in :doc:`specification` and
+:doc:`interface` (or the reason for none), and the test or run that covers it. Bench runs are named
+by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A row needs ceil(3N' / 4L) frame words. L = 8, M = 8, N' = 16 completes row 0 five cycles
+       after release, L = 4 six, L = 1 seventeen, so ``smp_fstart`` moves when L changes.
+     - serious
+     - A read lead per mode (z_0, 0 to 11) so row 0 completes in the same cycle in every mode; each
+       row leaves a fixed time after its completing frame word; latency counted on that word (5
+       cycles).
+     - bench runs ``workload`` and ``modes`` (L of 1, 4, 8, N' of 12, 16) print ``FIGURE cycles``;
+       the locked goal holds their spread at 0; ``change_gap`` checks the ``smp_fstart`` offset
+       across changes
+   * - DR2
+     - The rule min(F, 4L) <= 16 admits L = 4, F = 32 (advance 6) and L = 8, F = 15 (five words of
+       one lane in one frame word).
+     - serious
+     - A mode is legal only when the model shows an advance of at most 3 and depths 0 to 3 in every
+       frame word; refused modes are listed with the reason.
+     - model enumeration test; bench run ``modes`` with an F = 16 mode at advance 3
+   * - DR3
+     - L = 8, M = 16, N' = 12 reads lane 0 one word ahead; a lane arriving exactly at release reads
+       the previous multiframe with no error, and an arrival one multiframe early reads and writes
+       one address in one cycle.
+     - serious
+     - Each lane is checked against its own first read (index -adv); the start-of-multiframe must
+       fall strictly between consecutive first reads (residence 1 to W - 1).
+     - bench run ``skew``: at and one cycle beyond both limits in that mode
+   * - DR4
+     - A toggle commit: ``presetn`` alone clears the toggle and applies the default shadow; after
+       ``drst_n`` alone a commit made during reset is lost.
+     - serious
+     - Four-phase levels, each side lowers only its own; the ``dclk`` reset state in ``pclk`` refuses
+       commits and arms with ``apb_pslverr``; ``drst_n`` returns the active mode to disabled.
+     - bench run ``resets``
+   * - DR5
+     - L = 2, M = 8, F = 8 from K = 24 (48 cycles) to K = 18 (36 cycles) at the next boundary starts
+       12, 24 or 0 cycles off the transmitter's LMFC, and every later SYSREF is out of window.
+     - serious
+     - A change of multiframe length takes effect at an old boundary whose count since the capture
+       is a multiple of the new length.
+     - bench run ``change_gap``, committed at three phases, SYSREF in window
+   * - DR6
+     - L = 8, M = 8, F = 2 straight to L = 8, M = 16, F = 3, N' = 12: lane 0 must read the last old
+       word and new word 0 in one cycle.
+     - serious
+     - Every change needs one empty multiframe; valid data in it is dropped and flagged.
+     - bench runs ``change_gap`` (clean) and ``change_nogap`` (DROPPED, no corrupted row)
+   * - DR7
+     - L from 4 to 8 with lane 7 early: its write gate opens at the boundary, too late; L from 8 to 4:
+       lane 7's read gate closes with ten old words unread.
+     - serious
+     - Write gate opens on entry to the pending set and closes a multiframe after leaving the active
+       set; later gates follow the mode of the multiframe at their stage.
+     - bench run ``change_gap`` (4 to 8 and back with early and late lanes)
+   * - DR8
+     - Regions by function: a lane write region 0.81 ns below its gate against 1.96 ns for the select
+       generator spread over 1.8 mm, 1.2 ns of skew against 0.6.
+     - serious
+     - Regions sized by spread (at most about 250 registers, two buffer levels), one gate per south
+       tap for spread functions, taps balanced by measured delay.
+     - the project's clock report on every layout from the first clock tree on (not yet run)
+   * - DR9
+     - The cells were under-estimated: the crossbars and scan flops alone take about 0.52 mm2; the
+       south band would run at 52%.
+     - minor
+     - Core re-derived at about 3,060 x 1,530 um, south band about 430 um, mid channel at least
+       200 um.
+     - cell count per unit at the first synthesis; utilization and local density from the project's
+       floorplan check
+   * - DR10
+     - K = 24 needs F <= 42; L = 1, M = 5, S = 5, N' = 16 (F = 50) has no legal K.
+     - minor
+     - The model's enumeration decides and lists the formats with no legal K.
+     - model enumeration test
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR11
+     - Validity was not stored with the buffered words. When the link drops for two multiframes,
+       the release keeps reading the last good multiframe and repeats its rows with ``smp_fstart``.
+     - serious
+     - A valid extent per lane and multiframe (two entries per lane) travels with the reads; the gate
+       stays closed from the first row that is not delivered to the end of the multiframe.
+     - bench run ``relink``
+   * - DR12
+     - A 32-bit count since SYSREF wraps after 54 s; then a change from 12 to 9 cycles never finds a
+       boundary, and 12 to 10 changes at the wrong phase.
+     - serious
+     - 64-bit count; on loading a set, its remainder modulo the new length by serial division, then
+       tracked by a counter.
+     - bench run ``change_gap`` for the rule; the wrap itself is out of reach of simulation and rests
+       on the count's width
+   * - DR13
+     - ``presetn`` just before the ``dclk`` copy of a commit returns the shadow asynchronously to its
+       defaults, so ``dclk`` copies a default or mixed set.
+     - serious
+     - Transfer registers that ``presetn`` does not clear, loaded only with request and synchronized
+       acknowledge low; acknowledge synchronizer resets to 1.
+     - bench run ``resets`` (``presetn`` during a commit: whole set or none)
+   * - DR14
+     - The plan did not say which multiframe is empty at a change; with the first new one empty, a
+       120-cycle to 12-cycle change needs two reads per cycle for about 76 cycles.
+     - serious
+     - The last multiframe of the old length is empty, counted on each lane from its own
+       start-of-multiframe; the specification gives the condition under which the two read schedules
+       do not overlap, and the model checks it.
+     - bench run ``change_gap`` (the 120 to 12 cycle change); model test
+   * - DR15
+     - A commit completed early in a ``dclk`` reset, before its synchronized copy is set, leaves the
+       request standing and is replayed when ``drst_n`` releases; the same for an arm.
+     - serious
+     - The ``dclk`` reset drives a reset synchronizer on ``pclk`` that asserts at once; a commit or
+       arm waits for the answer and is refused while that copy is set.
+     - bench run ``resets`` (commit and arm during ``drst_n``)
+   * - DR16
+     - Legal frames with tail bits were refused (L = 8, M = 8, S = 1, N' = 12 has F = 2 with four tail
+       bits a lane), and the row length 3N' is wrong for them.
+     - serious
+     - Tail packing is accepted; rows, read lead, gap pattern and candidate lists follow the actual
+       frame layout (one tail nibble after every n samples). With exact packing alone 15 candidates a
+       slot would do; tail packing needs up to 65, which is what ``UNPACK_SOURCES`` now chooses among.
+     - bench run ``modes`` (tail-packed modes); model enumeration and coverage test

@@ -1,0 +1,494 @@
+Kilgore-JTL specification
+=========================
+
+Kilgore-JTL is the JESD204B receive transport layer of the satellite receiver. It takes eight lanes of
+decoded octets from the link layer, holds each lane in its own elastic buffer until the SYSREF-aligned
+release point, restores frame order with an octet crossbar, unpacks the samples with a nibble
+crossbar, and presents 24 sample slots of 16 bits on a gapped clock. A 160-bit pass-through bus on its
+own clock crosses the block from west to east. The block is one flat level, ``kilgore_jtl``, in
+sky130hd with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and about 34,000 standard cells.
+
+The ports, resets, registers and the rules where requests meet are in :doc:`interface`. This document
+defines the behaviour behind them, derives the main sizes, and gives the floorplan, the clock trunk and
+the power grid. The design review of this plan is kept in :doc:`design_review`.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in ``func``
+     - Registers
+     - Use
+   * - ``dclk``
+     - port, north centre
+     - 12.5 ns
+     - about 4,100
+     - link clock, lanes, buffers, crossbars, both SRAM ports
+   * - ``gclk``
+     - gap gates on ``dclk``
+     - 12.5 ns
+     - 385
+     - sample output registers, at most 8 of 9 edges
+   * - ``fclk``
+     - port, west
+     - 11.111 ns
+     - 483
+     - pass-through only
+   * - ``pclk``
+     - port, east
+     - 20 ns
+     - about 400
+     - APB
+
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps. ``gclk`` is a divide-by-one
+generated clock of ``dclk`` defined on the outputs of the five gap gates, so every ``dclk`` edge is
+checked and ``dclk`` to ``gclk`` paths are single-cycle paths. The consumer learns which edges carry
+data from ``smp_gclk_en``, the registered gap enable that also drives the gates. ``fclk`` and
+``pclk`` are asynchronous to ``dclk`` and to each other.
+
+In ``shift`` every clock runs at 40 ns, ``scan_en`` and ``test_mode`` are 1, every clock gate is held
+open through its test enable, each reset synchronizer passes its port, and the SRAMs are deselected.
+In ``func`` both test inputs are 0.
+
+Crossings
+~~~~~~~~~
+
+- ``pclk`` to ``dclk``, commit and arm. The commit copies the mode registers into transfer registers
+  that ``presetn`` does not clear, then raises a request level that crosses a two-flop synchronizer.
+  The ``dclk`` side copies the transfer registers while the request is up and raises its acknowledge
+  level, which returns through a synchronizer that ``presetn`` sets to 1. Each side lowers only its
+  own level. The transfer registers load only while the request and the synchronized acknowledge are
+  both low, so they are stable whenever ``dclk`` can copy them. A ``presetn`` in the middle of a
+  commit therefore delivers either the whole new set or nothing, and a reset of either side alone
+  creates no request and loses no acknowledge.
+- ``dclk`` reset state to ``pclk``. ``drst_n`` also drives a reset synchronizer on ``pclk``, which
+  asserts at once and releases two ``pclk`` edges after ``drst_n`` rises. While it is asserted, a
+  commit or arm is withdrawn and answered with ``apb_pslverr``, so no request is left standing to be
+  replayed when ``dclk`` leaves reset, however short the reset pulse.
+- ``dclk`` to ``pclk``, status. A continuous four-phase snapshot loop carries the status, the active
+  set and the events accumulated since the previous snapshot. The held words are stable while the
+  synchronized acknowledge qualifies them.
+- ``fclk`` shares nothing with the other clocks. Each reset has its own synchronizer.
+
+Modes of the link
+-----------------
+
+A mode is L, M, F, S, N' and K, with the lane map, the lane set, the release buffer delay (RBD), the
+read lead and the per-lane read advance. The block accepts every JESD204B set within these bounds:
+
+- 1 to 8 lanes, M up to 16, S up to 32, N' of 12 or 16, F up to 256.
+- Exact packing when M x S x N' is a multiple of 8L. Then F = M x S x N' / (8L) and samples are packed
+  back to back across the frame, so a sample may straddle two lanes.
+- Otherwise tail packing when M x S is a multiple of L. Each lane's frame then holds n = M x S / L
+  whole samples followed by tail bits, and F = ceil(n x N' / 8). Tail bits occur only for N' = 12 with
+  odd n, as four bits at the end of each lane's frame. Two quad ADCs on eight lanes with N' = 12
+  (L = 8, M = 8, S = 1, F = 2) are such a mode.
+- K with 17 <= K x F <= 1024, K <= 32, K x F a multiple of 4, and K x M x S a multiple of 24, so that
+  every multiframe fills whole output rows and starts in slot 0.
+- The staging rule below.
+
+In frame order a frame's octets are logical lane 0's F octets, then lane 1's, up to lane L - 1. Samples
+run converter-major within a frame. We number the stream of a multiframe in nibbles. Sample *i*
+(counted from the start of the multiframe) has its most significant nibble at
+
+.. math::
+
+   b_i = \frac{N'}{4} i + t \left\lfloor \frac{i}{n} \right\rfloor
+
+with t = 1 for tail packing and 0 for exact packing, because tail packing inserts one nibble after
+every n samples. A lane word carries four octets, the first in bits 31 to 24, and lane octet *u* of a
+multiframe (u = frame x F + octet in frame) lies in word u div 4.
+
+The multiframe length is W = K x F / 4 cycles, 5 to 256. The SRAM holds 256 words, so one multiframe
+of up to 1,024 octets fits each lane's buffer.
+
+Staging rule and read advance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame word *z* (0 to W - 1) holds the frame-order octets 4Lz to 4Lz + 4L - 1. Octet *j* comes from
+logical lane (j div F) mod L, lane octet u = ((j div F) div L) x F + j mod F. Each physical lane *p*
+reads word *i* + adv[p] at read index *i*, and keeps the three words before it in staging registers,
+so when frame word *z* is assembled the lane offers words z + adv[p] - d at depth d = 0 to 3. A mode is
+legal only when each lane has an advance of at most 3 that places every word it must give to every
+frame word of the multiframe at a depth from 0 to 3. The advance of a lane is the smallest such value.
+Words with an index of W or more belong to the next multiframe, since the lane stream is continuous.
+
+Each extra staged word would add 32 candidates to all 256 output bits of the octet crossbar, so
+deeper staging is not offered. The reference model lists the legal modes that the rule refuses, with
+the words each needs. Examples: L = 4, M = 8, S = 8, N' = 16 (F = 32) needs an advance of 6, and
+L = 8, M = 12, S = 5, N' = 16 (F = 15) needs five words of lane 1 in frame word 4.
+
+Rows and read lead
+~~~~~~~~~~~~~~~~~~
+
+Row *r* holds samples 24r to 24r + 23. Its end octet is R_r = ceil((b_{24r+23} + N'/4) / 2), one past
+the last octet that carries a nibble of the row, and it completes with frame word z_r = (R_r - 1) div
+4L. No design can emit a row before its last octet has been read, so we count the latency on the lane
+word that completes a row.
+
+The read lead of a mode is z_0, the frame word that completes row 0, from 0 (eight lanes) to 11 (one
+lane, N' = 16). Every lane starts reading that many cycles ahead of the release point, so row 0 of
+every multiframe completes in the same cycle in every mode.
+
+Data flow and pipeline
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Register
+     - Place
+   * - s0
+     - a
+     - lane input register (word presented in cycle a, loaded at its end)
+     - north band, above the lane's SRAM
+   * - s1
+     - a + 1
+     - SRAM write, port 0
+     - write edge of the SRAM
+   * -
+     -
+     - residence in the buffer, the release delay d
+     -
+   * - r0
+     - x
+     - read address register, read index i presented in cycle x
+     - next to port 1
+   * - r1
+     - x + 1
+     - SRAM read latch, data after the falling edge
+     - read edge of the SRAM
+   * - r2
+     - x + 2
+     - read register and staging shift
+     - south side of the SRAM, staging next to the crossbars
+   * - r3
+     - x + 3
+     - octet crossbar into the frame word register
+     - south band centre
+   * - r4
+     - x + 4
+     - unpack crossbar into the output registers on ``gclk``
+     - south band, at the sample pins
+
+For the multiframe at LMFC boundary B, the release point is P = B + RBD and read index *i* is
+presented in cycle x = P - lead + i. The release delay of a word presented in cycle *a* is
+d = (x + 1) - (a + 1), the cycles from its SRAM write to its SRAM read. The row that completes with
+frame word *z* is launched by the ``gclk`` edge that ends cycle x + 4 and is on the port from cycle
+x + 5. The latency count is therefore (x + 5) - a - d = 5 cycles in every mode, against a bound of 7,
+and the first row of every multiframe leaves in cycle B + RBD + 5. The two spare cycles are kept for
+the layout.
+
+Residence must be 1 to W - 1 cycles. A lane's first read is the read of its word 0, at read index
+-adv[p], so its start-of-multiframe word must be presented in a cycle *a* with
+P - lead - adv[p] - (W - 1) <= a <= P - lead - adv[p] - 1. A residence of exactly W would read and
+write one address in one cycle. This is the lane error rule of :doc:`interface`, stated on each lane's
+own first read.
+
+Octet crossbar and select generator
+-----------------------------------
+
+Each of the 32 frame-word octets selects one of 128 candidates: 8 physical lanes, 4 depths and 4 bytes.
+The select generator follows the octet positions from one frame word to the next by adding 4L octets
+in lane-frame units, with the quotients and remainders of 4L by F and by L prepared when the mode is
+loaded, so no division is in the per-cycle path. Octets from 4L to 31 are unused.
+
+Unpack window and candidates
+----------------------------
+
+The unpack stage holds the last 144 nibbles of the stream, ending at the end of the current frame word.
+Position *rel* counts back from that end, so the last nibble of frame word *z* is rel = 1 and stream
+nibble *b* sits at rel = 8L(z + 1) - b. Slot *s* of row *r* carries sample 24r + s, whose most
+significant nibble is at rel_s = 8L(z_r + 1) - b_{24r+s}. A 16-bit sample takes positions rel_s to
+rel_s - 3 into bits 15 to 0. A 12-bit sample takes rel_s to rel_s - 2 into bits 15 to 4, and bits 3 to
+0 are 0. Over all legal modes rel_s lies between 1 and 144, which fixes the window.
+
+Each slot has an ordered candidate list of at most 64 positions. The list begins with every position
+that an exact-packing mode needs, in ascending order, followed by the positions that tail packing
+needs, most used first. The unpack crossbar of slot *s* offers the first ``UNPACK_SOURCES`` entries of
+its list, or zero. The reference model builds the lists and writes them into the RTL's table package.
+Exact packing needs at most 15 positions per slot, so every exact-packing mode is covered at any
+setting from 40 to 64. Tail packing needs up to 65, so ``UNPACK_SOURCES`` decides which tail-packed
+lane and frame combinations are reached. Throughput never depends on it.
+
+Gap generator and output
+------------------------
+
+The gap generator opens the output gate for each row in cycle x + 4 of the frame word that completes
+it, so the pattern follows the data and is the same in every multiframe. Its enable is computed in
+cycle x + 3 and registered, because the gates sit at trunk taps and see an early clock. With exact
+packing the duty is 4L / (3N'): 8/9 at eight lanes and N' = 12, and 2/3 at N' = 16. One multiframe
+gives K x M x S / 24 rows over its W cycles.
+
+Elastic buffer and lane validity
+--------------------------------
+
+Word addresses are relative to the multiframe. A lane's write address is 0 at a valid
+start-of-multiframe word and advances with each valid word, and its read address is the read index
+plus its advance, modulo W into the next multiframe. All lanes share one read schedule, and each lane
+is checked against its own first read.
+
+The SRAM's 32 bits all carry data, so validity is kept beside it. For each lane and multiframe we keep
+the valid extent, the number of words received valid and in sync from its start-of-multiframe word
+onwards. At most two multiframes of a lane are in the buffer at once (residence is below one
+multiframe), so two extents per lane are enough, and they follow the alternation of starts and first
+reads that the lane error rule requires. A word is delivered only when it lies inside its multiframe's
+extent, the multiframe is the one the read expects, and it is not an empty multiframe of a mode
+change. Its valid bit travels with it through the read register and staging. A row is delivered only
+when every word that carries one of its octets is, and from the first row of a multiframe that is not
+delivered the gate stays closed to the end of the multiframe. When the link drops and ``lane_valid``
+stays low, each good row therefore leaves exactly once, and no row of stale buffer contents follows.
+
+Multiframe timer
+----------------
+
+The SYSREF pad register feeds an edge detector. Arming and the one-shot capture, and the monitoring
+of later edges against a programmable window around the LMFC boundary, follow the SYSREF capture
+features of the reference article on JESD204B subclass 1 and subclass 2 deterministic latency (its
+discussion of arming the capture after the expected edge and of a valid window around the LMFC). The
+timings are in :doc:`interface`.
+
+The timer keeps a 64-bit count of cycles since the last capture, or since the ``dclk`` reset before
+any capture. At 80 MHz it wraps after about 7,300 years. A 32-bit count would wrap after 54 s, and
+since 2^32 is not a multiple of 3, a change from a 12-cycle to a 9-cycle multiframe would then wait
+forever, and other pairs would change at the wrong phase.
+
+Mode changes
+------------
+
+A pending set becomes active at an LMFC boundary of the active mode. When a set is loaded, a serial
+divider reduces the count modulo W_new in about 70 cycles, and a second counter then tracks that
+remainder. At each boundary D of the active mode the scheduler tests whether D + 4 W_old has a count
+that is a multiple of W_new. If so, the change is scheduled for B = D + 4 W_old. The transmitter's
+LMFC and ours then stay aligned. The four multiframes of notice let every lane know which of its
+multiframes is the last old one before that multiframe's start can arrive: a lane's first read of
+multiframe *n* lies at B_n + RBD - lead - adv[p], no earlier than B_n - W - 2.
+
+Every change needs one empty multiframe, the last one of the old length, counted on each lane from its
+own start-of-multiframe. One read port cannot serve the last old words and earlier new words in one
+cycle, and the empty multiframe frees the port. Choosing the last old multiframe, not the first new
+one, matters when the old multiframe is long. For example, from L = 1, M = 8, S = 1, N' = 16, F = 16,
+K = 30 (120 cycles, RBD 100) to L = 1, M = 1, S = 1, N' = 16, F = 2, K = 24 (12 cycles), old reads run
+until about 100 cycles after the boundary while new word 0 must be read within 12. With the last old
+multiframe empty, old reads end a multiframe earlier.
+
+The new schedule starts three cycles before B + RBD_new - lead_new (for the lanes' advance), and the
+old one ends there. The old schedule's last useful frame word, W_old - 1 of the multiframe at
+B - 2 W_old, is read in cycle B - W_old + RBD_old - lead_old - 1. The schedules do not overlap when
+
+.. math::
+
+   W_{old} + RBD_{new} - lead_{new} - 3 \ge RBD_{old} - lead_{old}
+
+With equal RBD this needs W_old >= lead_new - lead_old + 3, which every change between the modes
+of the test plan meets. The reference model checks it for any pair. Latency is fixed across a change
+only when RBD stays the same, because the first row of a multiframe leaves at B + RBD + 5.
+
+A lane's write gate opens when the lane enters the pending set and closes one multiframe after it
+leaves the active set. The read, staging and crossbar stages use the mode of the multiframe that they
+hold.
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - Buffer depth
+     - 256 words per lane
+     - K x F <= 1,024 octets, one multiframe; residence below one multiframe
+   * - Staging
+     - 3 words per lane plus the read register
+     - advance and depth of at most 3 (staging rule)
+   * - Octet crossbar
+     - 32 outputs of 128 candidates
+     - 8 lanes x 4 depths x 4 bytes
+   * - Unpack window
+     - 144 nibbles
+     - largest rel_s over all legal modes
+   * - Unpack candidates
+     - ``UNPACK_SOURCES`` per slot, 40 to 64
+     - exact packing needs 15, tail packing up to 65
+   * - Read lead
+     - 0 to 11 cycles
+     - z_0 = (3N' - 1) div 4L for exact packing
+   * - Latency count
+     - 5 cycles
+     - s0, s1, r1 to r4; bound 7
+   * - Mode change notice
+     - 4 old multiframes
+     - first read at B_n - W - 2 or later
+   * - Count since capture
+     - 64 bits
+     - no wrap in the mission
+   * - Throughput
+     - 20.48 Gb/s
+     - one 256-bit lane word per cycle at 80 MHz
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Lane input (x8)
+     - ``jtl_lane_in``
+     - dclk, lane write gate
+     - port registers, sync, write address, valid extent
+   * - Elastic buffer (x8)
+     - ``jtl_lane_buffer``, ``jtl_sram_256x32``
+     - dclk, lane read and staging gates
+     - SRAM, read address, read register, staging, lane error rule
+   * - Multiframe timer
+     - ``jtl_lmfc``
+     - dclk
+     - SYSREF capture and window, LMFC, count, mode changes, read schedule, gate enables
+   * - Frame path
+     - ``jtl_frame_path``
+     - dclk, gclk
+     - holds the five units below
+   * - Select generator
+     - ``jtl_select_gen``
+     - dclk, south gates
+     - octet and unpack selects, replicated next to each crossbar group
+   * - Octet crossbar
+     - ``jtl_octet_xbar``
+     - dclk, octet gates
+     - 32 frame-word octets in frame order
+   * - Unpack crossbar
+     - ``jtl_unpack_xbar``
+     - dclk, south gates
+     - 144-nibble window and 96 output nibbles
+   * - Gap generator and output
+     - ``jtl_gap_gen``, ``jtl_sample_out``
+     - dclk, gclk
+     - gate enable, row delivery, output registers, frame start
+   * - Registers
+     - ``jtl_apb_regs``, ``jtl_cfg_cdc``
+     - pclk, dclk
+     - APB register file, commit, arm and status crossings, interrupt
+   * - Pass-through stage (x3)
+     - ``jtl_pt_stage``
+     - fclk
+     - one register stage of the 160-bit bus and its valid
+   * - Wrappers
+     - ``jtl_clock_gate``, ``jtl_sync``, ``jtl_reset_sync``
+     - any
+     - ``sky130_fd_sc_hd__sdlclkp_4``, two-flop synchronizer, reset synchronizer with test bypass
+
+The cell count of each unit at the first synthesis, and the choice of ``UNPACK_SOURCES`` that follows
+from it, are recorded in the run records.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist at 46% utilization, counting standard cells and macros
+over the core, as a rectangle of about 2:1 with its long edges north and south. North to south:
+
+- North band: lane pins and lane input registers above their SRAM column, the SYSREF register at the
+  centre.
+- North row of four SRAMs, mirrored so that writes enter from the north and reads leave south.
+- Mid channel of at least 200 um: the pass-through bus and its middle stage, read registers of lanes 0
+  to 3, write wires of lanes 4 to 7.
+- South row of four SRAMs, mirrored the same way.
+- South band: read registers of lanes 4 to 7, staging, both crossbars, the select generator, the gap
+  gates and the output registers along the middle 2,000 um of the south edge in slot order.
+- West margin: the first pass-through stage and the scan pins. East margin: the last pass-through
+  stage, APB and the ``pclk`` logic.
+
+Columns are about 80 um apart and the SRAM field is centred. Soft blockages keep logic out of the
+channel mouths between SRAMs. The floorplan, pin and macro placement are scripts that find the SRAMs,
+stages and port groups by name; the flow's documentation is in the flow scripts and in the run
+records.
+
+Clock trunk
+-----------
+
+``dclk`` enters at the north centre and runs down the central channel to the middle of the mid
+channel, where an H-tree reaches a tap level in each band: one tap per SRAM column in the north band
+and the mid channel, and five taps across the south band. Regional gates
+(``sky130_fd_sc_hd__sdlclkp_4``) sit at the taps, and trees are built only below them. A region covers
+one tap's neighbourhood, holds at most about 250 registers and is at most two buffer levels deep below
+its gate. A function spread over the south band gets one gate at each south tap, all driven by one
+enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Gates
+     - Enable
+   * - Lane input and write
+     - 8
+     - lane in the pending or active set, or left it less than a multiframe ago
+   * - Lane read capture
+     - 8
+     - lane in the mode at the read stages
+   * - Lane staging
+     - 8
+     - lane in the mode at the staging stage
+   * - Frame word halves
+     - 2
+     - link running; L > 4 for the upper half
+   * - Select generator and unpack window
+     - 5, one per south tap
+     - link running
+   * - Output (``gclk``)
+     - 5 gap gates, one per south tap
+     - gap enable, registered a cycle ahead
+   * - Control (LMFC, schedule, crossings)
+     - none
+     -
+
+Each enable comes straight from a register, because the gates see the tap's early clock while their
+enables leave late leaves. ``fclk`` enters on the west edge at the mid-channel height and runs to the
+die centre before it splits west and east, so the three stages are balanced. ``pclk`` has a small
+tree in the east margin. Budgets at ss, 1.60 V, 100 C: ``dclk`` and ``gclk`` insertion at most 3.5 ns
+and skew at most 0.6 ns across all regions together, ``fclk`` 3.0 ns and 0.5 ns, and at least 85% of
+the ``dclk`` registers behind a gate.
+
+Power grid and scan
+-------------------
+
+The grid uses met1 rails, met4 straps running north to south outside the macros and met5 straps
+running east to west over everything, joined to each SRAM's supply pins. The block is fed at its met5
+pins on the west and east edges. Static IR drop must stay within 2.5% of the supply on each rail, with
+5 mW for each SRAM on top of its Liberty power. Signals use met1 to met4.
+
+Eight scan chains are planned: six on ``dclk`` (the ``gclk`` registers at the end of one, behind a
+lockup latch), one on ``fclk`` and one on ``pclk``. Flops are swapped to scan flops after the
+floorplan and stitched by location after global placement. No chain ends on a synchronizer's first
+stage.
+
+Timing budget
+-------------
+
+At the slow corner a mux4 takes about 1.2 ns. The octet crossbar's 128 candidates need four mux4
+levels, about 5 ns, plus up to 1.5 ns of read bus from the read register. The unpack crossbar's
+candidates need three levels, about 3.6 ns. Each stage fits in 12.5 ns less 0.375 ns of uncertainty
+and 0.6 ns of skew, provided the select registers are replicated near their mux groups. The SRAM read
+data arrives about 0.6 ns after the falling edge, leaving roughly 5 ns to the read register. The
+pass-through has at least 5.7 ns for each of its four segments.
+
+Verification
+------------
+
+The reference model (``model/``) enumerates every legal mode, checks the staging rule, advance and
+read lead cycle by cycle, maps lane octets to rows, builds the candidate lists and reports the modes
+covered at a given ``UNPACK_SOURCES``. It writes the bench's inputs and expected rows into
+``tests/cases/``. The self-checking testbench is written from this specification and
+:doc:`interface` by an author other than the RTL's. Its runs and what each covers are listed in
+:doc:`design_review` and in the bench itself.
