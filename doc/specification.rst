@@ -116,11 +116,17 @@ so when frame word *z* is assembled the lane offers words z + adv[p] - d at dept
 legal only when each lane has an advance of at most 3 that places every word it must give to every
 frame word of the multiframe at a depth from 0 to 3. The advance of a lane is the smallest such value.
 Words with an index of W or more belong to the next multiframe, since the lane stream is continuous.
+Because K x F is a multiple of 4, every multiframe holds whole repeats of the pattern, so the rule
+depends on L and F alone. The depth limit decides every refusal: a lane's first octet of a frame always
+lies at or below the current frame word, so the deepest word a lane gives is at least its advance.
 
 Each extra staged word would add 32 candidates to all 256 output bits of the octet crossbar, so
-deeper staging is not offered. The reference model lists the legal modes that the rule refuses, with
+deeper staging is not offered. The reference model lists the formats that the rule refuses, with
 the words each needs. Examples: L = 4, M = 8, S = 8, N' = 16 (F = 32) needs an advance of 6, and
 L = 8, M = 12, S = 5, N' = 16 (F = 15) needs five words of lane 1 in frame word 4.
+
+Of the 4,363 frame formats within the bounds above, 362 have no legal K and 2,657 are refused by the
+staging rule. The remaining 1,344 formats (203 with tail bits) give 9,180 legal modes with their K.
 
 Rows and read lead
 ~~~~~~~~~~~~~~~~~~
@@ -130,8 +136,9 @@ the last octet that carries a nibble of the row, and it completes with frame wor
 4L. No design can emit a row before its last octet has been read, so we count the latency on the lane
 word that completes a row.
 
-The read lead of a mode is z_0, the frame word that completes row 0, from 0 (eight lanes) to 11 (one
-lane, N' = 16). Every lane starts reading that many cycles ahead of the release point, so row 0 of
+The read lead of a mode is z_0, the frame word that completes row 0, from 1 (eight lanes) to 11 (one
+lane, N' = 16). A row is at least 36 octets, more than one frame word, so the lead is never 0.
+Every lane starts reading that many cycles ahead of the release point, so row 0 of
 every multiframe completes in the same cycle in every mode.
 
 Data flow and pipeline
@@ -214,8 +221,39 @@ that an exact-packing mode needs, in ascending order, followed by the positions 
 needs, most used first. The unpack crossbar of slot *s* offers the first ``UNPACK_SOURCES`` entries of
 its list, or zero. The reference model builds the lists and writes them into the RTL's table package.
 Exact packing needs at most 15 positions per slot, so every exact-packing mode is covered at any
-setting from 40 to 64. Tail packing needs up to 65, so ``UNPACK_SOURCES`` decides which tail-packed
-lane and frame combinations are reached. Throughput never depends on it.
+setting from 40 to 64. Tail packing needs up to 65 (slot 2), so ``UNPACK_SOURCES`` decides which
+tail-packed lane and frame combinations are reached. Throughput never depends on it.
+
+.. list-table:: Legal modes covered, from the reference model
+   :header-rows: 1
+
+   * - ``UNPACK_SOURCES``
+     - 40
+     - 44
+     - 48
+     - 52
+     - 56
+     - 60
+     - 64
+   * - Modes covered
+     - 8,857
+     - 9,036
+     - 9,131
+     - 9,151
+     - 9,157
+     - 9,177
+     - 9,179
+   * - Share of 9,180
+     - 96.48%
+     - 98.43%
+     - 99.47%
+     - 99.68%
+     - 99.75%
+     - 99.97%
+     - 99.99%
+
+One mode is out of reach even at 64: L = 7, M = 7, S = 7, N' = 12, F = 11 (n = 7), K = 24 needs a
+65th position in slot 2. The window is exactly tight: the largest position any mode needs is 144.
 
 Gap generator and output
 ------------------------
@@ -287,7 +325,9 @@ B - 2 W_old, is read in cycle B - W_old + RBD_old - lead_old - 1. The schedules 
    W_{old} + RBD_{new} - lead_{new} - 3 \ge RBD_{old} - lead_{old}
 
 With equal RBD this needs W_old >= lead_new - lead_old + 3, which every change between the modes
-of the test plan meets. The reference model checks it for any pair. Latency is fixed across a change
+of the test plan meets. The reference model checks it for any pair. The condition takes index -3 for
+every lane, whatever its advance, so it is conservative. A change that keeps lead, advance and RBD
+would not need the empty multiframe at all, but we keep one rule for every change. Latency is fixed across a change
 only when RBD stays the same, because the first row of a multiframe leaves at B + RBD + 5.
 
 A lane's write gate opens when the lane enters the pending set and closes one multiframe after it
@@ -319,7 +359,7 @@ Main sizes and margins
      - ``UNPACK_SOURCES`` per slot, 40 to 64
      - exact packing needs 15, tail packing up to 65
    * - Read lead
-     - 0 to 11 cycles
+     - 1 to 11 cycles
      - z_0 = (3N' - 1) div 4L for exact packing
    * - Latency count
      - 5 cycles
