@@ -1,0 +1,44 @@
+export DESIGN_NAME = kilgore_jtl
+export PLATFORM = sky130hd
+
+# DESIGN
+# The netlist comes from synthesis and the constraints from constraints/, both read from the project's root.
+export SYNTH_NETLIST_FILES ?= build/synth/kilgore_jtl.synth.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = constraints/kilgore_jtl_func.sdc
+
+# SRAM VIEWS
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS = $(WORK_HOME)/sram
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_slow.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# CORNERS
+CELL_LIBS = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_VIEWS)/$(SRAM)_slow.lib
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_VIEWS)/$(SRAM)_fast.lib
+
+# FLOORPLAN
+# Die and core come from the floorplan script, which sizes them from the netlist.
+export FLOORPLAN_PLAN = $(WORK_HOME)/floorplan.tcl
+include $(WORK_HOME)/floorplan.mk
+export FOOTPRINT_TCL = flow/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export POST_FLOORPLAN_TCL = flow/hooks/floorplan.tcl
+export POST_MACRO_PLACE_TCL = flow/hooks/macro_place.tcl
+export POST_TAPCELL_TCL = flow/hooks/tapcell.tcl
+export POST_PDN_TCL = flow/hooks/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/hooks/global_place.tcl
+export POST_RESIZE_TCL = flow/hooks/resize.tcl
+export POST_DETAIL_PLACE_TCL = flow/hooks/detail_place.tcl
+export SKIP_REPORT_METRICS = 1

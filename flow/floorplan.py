@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import math
+import re
+from pathlib import Path
+
+# SITE AND GRIDS (sky130hd)
+SITE_W = 0.46
+ROW_H = 2.72
+DBU = 1000
+SRAM_TOP_PITCH = 6.9      # SRAM top edges at 0.8 um above a multiple of 6.9 um routed clean
+SRAM_TOP_OFFSET = 0.8
+
+# TARGETS
+UTILIZATION = 0.46
+ASPECT = 2.0              # width over height, long edges north and south
+DIE_MARGIN_X = 22 * SITE_W
+DIE_MARGIN_Y = 4 * ROW_H
+
+# FIELD
+COLUMNS = 4
+ROWS = 2
+COLUMN_GAP = 80.0
+NORTH_BAND = 110.0
+MID_CHANNEL = 200.0
+SOUTH_BAND_MIN = 300.0
+END_MIN = 350.0
+HALO = 10.0               # keep-out ring around each SRAM, rows are cut inside it
+MOUTH = 20.0              # soft blockage reach beyond each end of a vertical channel
+SOUTH_TAPS = 5
+SAMPLE_SPAN = 2000.0
+STAGE_W = 120.0           # pass-through stage regions, each about four times the area of its 161 flops
+STAGE_H = 160.0
+
+MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+
+def snap_down(value, pitch, offset=0.0):
+    return math.floor((value - offset) / pitch + 1e-9) * pitch + offset
+
+
+def snap_up(value, pitch, offset=0.0):
+    return math.ceil((value - offset) / pitch - 1e-9) * pitch + offset
+
+
+def grid(value):
+    return round(round(value * DBU / 5) * 5 / DBU, 3)
+
+
+def liberty_areas(path):
+    areas = {}
+    cell = None
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+        if match:
+            cell = match.group(1)
+            continue
+        match = re.match(r"\s*area\s*:\s*([\d.]+)", line)
+        if match and cell and cell not in areas:
+            areas[cell] = float(match.group(1))
+    return areas
+
+
+def macro_size(lef_path, name):
+    text = Path(lef_path).read_text()
+    match = re.search(rf"MACRO {name}\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
+    return float(match.group(1)), float(match.group(2))
+
+
+def netlist_masters(path):
+    masters = {}
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
+    for line in Path(path).read_text().splitlines():
+        match = pattern.match(line)
+        if match and match.group(1) != "module":
+            masters[match.group(1)] = masters.get(match.group(1), 0) + 1
+    return masters
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--macro-lef", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # AREA
+    areas = liberty_areas(args.liberty)
+    macro_w, macro_h = macro_size(args.macro_lef, MACRO)
+    masters = netlist_masters(args.netlist)
+    macros = masters.pop(MACRO, 0)
+    if macros != COLUMNS * ROWS:
+        raise SystemExit(f"expected {COLUMNS * ROWS} instances of {MACRO}, found {macros}")
+    unknown = sorted(m for m in masters if m not in areas)
+    if unknown:
+        raise SystemExit(f"cells without a Liberty area: {', '.join(unknown[:10])}")
+    cell_area = sum(areas[m] * n for m, n in masters.items())
+    macro_area = macros * macro_w * macro_h
+    core_area = (cell_area + macro_area) / UTILIZATION
+
+    # CORE
+    height = math.sqrt(core_area / ASPECT)
+    width = core_area / height
+    field_w = COLUMNS * macro_w + (COLUMNS - 1) * COLUMN_GAP
+    width = max(width, field_w + 2 * END_MIN)
+    height = max(height, NORTH_BAND + ROWS * macro_h + MID_CHANNEL + SOUTH_BAND_MIN + 2 * SRAM_TOP_PITCH)
+    width = snap_up(width, SITE_W)
+    height = snap_up(height, ROW_H)
+    core = [DIE_MARGIN_X, DIE_MARGIN_Y, DIE_MARGIN_X + width, DIE_MARGIN_Y + height]
+    die = [0.0, 0.0, core[2] + DIE_MARGIN_X, core[3] + DIE_MARGIN_Y]
+
+    # ROWS OF SRAMS, NORTH TO SOUTH
+    north_top = snap_down(core[3] - NORTH_BAND, SRAM_TOP_PITCH, SRAM_TOP_OFFSET)
+    south_top = snap_down(north_top - macro_h - MID_CHANNEL, SRAM_TOP_PITCH, SRAM_TOP_OFFSET)
+    row_bottoms = [grid(north_top - macro_h), grid(south_top - macro_h)]
+
+    # COLUMNS, CENTRED
+    field_x0 = snap_down(core[0] + (width - field_w) / 2, SITE_W, core[0])
+    pitch = snap_up(macro_w + COLUMN_GAP, SITE_W)
+    column_x = [grid(field_x0 + c * pitch) for c in range(COLUMNS)]
+    field = [column_x[0], row_bottoms[1], grid(column_x[-1] + macro_w), grid(north_top)]
+
+    # Both rows are mirrored about x, so port 0 (write) faces north and port 1 (read) faces south.
+    slots = []
+    for lane in range(COLUMNS * ROWS):
+        row, column = divmod(lane, COLUMNS)
+        slots.append({"lane": lane, "row": row, "column": column,
+                      "x": column_x[column], "y": row_bottoms[row], "orient": "MX"})
+
+    # BANDS
+    bands = {
+        "north": [grid(north_top), core[3]],
+        "mid": [grid(south_top), row_bottoms[0]],
+        "south": [core[1], row_bottoms[1]],
+    }
+
+    # SOFT BLOCKAGES OVER THE VERTICAL CHANNELS AND THEIR MOUTHS
+    channels = []
+    for row in range(ROWS):
+        for column in range(COLUMNS - 1):
+            channels.append([grid(column_x[column] + macro_w), grid(row_bottoms[row] - MOUTH),
+                             column_x[column + 1], grid(row_bottoms[row] + macro_h + MOUTH)])
+
+    # CLOCK TAPS
+    centre_x = grid((core[0] + core[2]) / 2)
+    taps = []
+    for column in range(COLUMNS):
+        x = grid(column_x[column] + macro_w / 2)
+        taps.append({"name": f"north_{column}", "band": "north", "x": x,
+                     "y": grid(sum(bands["north"]) / 2)})
+        taps.append({"name": f"mid_{column}", "band": "mid", "x": x, "y": grid(sum(bands["mid"]) / 2)})
+    step = SAMPLE_SPAN / SOUTH_TAPS
+    for tap in range(SOUTH_TAPS):
+        taps.append({"name": f"south_{tap}", "band": "south",
+                     "x": grid(centre_x - SAMPLE_SPAN / 2 + (tap + 0.5) * step),
+                     "y": grid(bands["south"][1] - (bands["south"][1] - bands["south"][0]) / 3)})
+
+    # PASS-THROUGH STAGES
+    # The end stages stand in the margins next to the field and the middle one at the centre of the mid
+    # channel, so that no segment of the bus is much over 1.1 mm.
+    mid_y = (bands["mid"][0] + bands["mid"][1]) / 2
+    inner_west = field[0] - HALO - 10.0
+    inner_east = field[2] + HALO + 10.0
+    stage_x = [inner_west - STAGE_W, centre_x - STAGE_W / 2, inner_east]
+    stages = [{"pattern": f"u_pt_stage_{index}.*",
+               "box": [grid(x), grid(mid_y - STAGE_H / 2), grid(x + STAGE_W), grid(mid_y + STAGE_H / 2)]}
+              for index, x in enumerate(stage_x)]
+
+    core_box = (core[2] - core[0]) * (core[3] - core[1])
+    plan = {
+        "die": [grid(v) for v in die],
+        "core": [grid(v) for v in core],
+        "macro": {"master": MACRO, "width": macro_w, "height": macro_h, "halo": HALO},
+        "slots": slots,
+        "field": field,
+        "bands": bands,
+        "channels": channels,
+        "taps": taps,
+        "stages": stages,
+        "sample_span": SAMPLE_SPAN,
+        "utilization_target": UTILIZATION,
+        "cell_area": round(cell_area, 1),
+        "macro_area": round(macro_area, 1),
+        "utilization": round((cell_area + macro_area) / core_box, 4),
+    }
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
+    (out / "floorplan.mk").write_text(
+        "export DIE_AREA = {} {} {} {}\n".format(*plan["die"]) +
+        "export CORE_AREA = {} {} {} {}\n".format(*plan["core"]))
+    (out / "floorplan.tcl").write_text(f"set ::floorplan {tcl_value(plan)}\n")
+
+    end_w = field[0] - core[0]
+    print(f"core {width:.2f} x {height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um")
+    print(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {plan['utilization']:.1%}")
+    print(f"bands: north {bands['north'][1] - bands['north'][0]:.1f}, "
+          f"mid {bands['mid'][1] - bands['mid'][0]:.1f}, south {bands['south'][1] - bands['south'][0]:.1f} um; "
+          f"ends {end_w:.1f} um")
+
+
+def tcl_value(value):
+    if isinstance(value, dict):
+        return "{" + " ".join(f"{key} {tcl_value(item)}" for key, item in value.items()) + "}"
+    if isinstance(value, list):
+        return "{" + " ".join(tcl_value(item) for item in value) + "}"
+    if isinstance(value, float):
+        return f"{value:.4f}".rstrip("0").rstrip(".")
+    return str(value)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,2 @@
+source flow/stage.tcl
+write_stage_def 2_3_floorplan_tapcell

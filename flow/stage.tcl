@@ -1,0 +1,31 @@
+# DEF AT THE END OF EACH STAGE
+# Other tools read the layout as DEF, so every stage leaves one beside its database.
+proc ::write_stage_def {stage} {
+  write_def $::env(RESULTS_DIR)/$stage.def
+}
+
+# WORST SETUP SLACK PER PATH GROUP
+# One group per capture clock, plus recovery (asynchronous) and the bounded crossings (path delay), at the slow
+# corner with the derates and uncertainty of the constraints and wires estimated from the placement.
+proc ::report_stage_slack {stage} {
+  estimate_parasitics -placement
+  set report [open $::env(REPORTS_DIR)/$stage.slack.rpt w]
+  puts $report [format "%-14s %10s %10s %10s" group wns_ns tns_ns failing]
+  foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} {
+      continue
+    }
+    set worst [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1 -corner slow]
+    if {![llength $worst]} {
+      continue
+    }
+    set failing [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0 -corner slow]
+    set total [tcl::mathop::+ 0.0 {*}[lmap path $failing { get_property $path slack }]]
+    puts $report [format "%-14s %10.3f %10.3f %10d" $group [get_property [lindex $worst 0] slack] $total \
+      [llength $failing]]
+  }
+  close $report
+  report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded \
+    > $::env(REPORTS_DIR)/$stage.paths.rpt
+}
