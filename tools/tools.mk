@@ -12,8 +12,20 @@ LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 8
 LAYOUT_RESULTS = $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
 LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(NETLIST) \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# Tree options of laypnr's own: no tree is delayed for hold, since the trunk balances the regions by measured
+# delay, leaves aim at 0.22 ns of slew at the slow corner (fewer levels over the wide south regions), and
+# with no skew limit on purpose timing repair keeps the tree as built.
+LAYOUT_CTS_ARGS = -no_tree_balance -max_slew 0.22 -max_skew 0
 
 # Any laypnr session on a saved stage, for the project's own checks.
 LAYOUT_SHELL = $(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS)
+
+# laypnr only warns of a constraint that matches nothing: an object not found (STA-0349 to STA-0366,
+# STA-0101) or an exception with an empty list (STA-0470 to STA-0479). The stage logs are searched for them.
+LAYOUT_LOGS = $(FLOW_WORK)/logs/sky130hd/$(DESIGN)/base
+LAYOUT_UNMATCHED = grep -H -E '\[WARNING STA-(03(49|51|53|61|63|66)|047[0-9]|0101)\]'
+
+include tools/equiv.mk
