@@ -57,15 +57,94 @@ stage-%:
 	$(LAYOUT) do-$*
 
 # CHECKS
-# The placed design against the floorplan and scan targets; CHECK_DEF names another layout.
+# The placed design against the floorplan and scan targets; CHECK_DEF names another layout, and
+# CHECK_STAGE=global one that is not legalized yet.
 CHECK_DEF ?= $(RESULTS)/3_place.def
+CHECK_STAGE ?= detailed
 check:
-	CHECK_DEF=$(CHECK_DEF) FLOORPLAN_PLAN=$(FLOW_WORK)/floorplan.tcl FLOW_CONFIG=flow/config.mk \
+	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) FLOORPLAN_PLAN=$(FLOW_WORK)/floorplan.tcl FLOW_CONFIG=flow/config.mk \
 	  TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	  SRAM_LEF=$(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl
 
+# CI STAGE
+# Synthesis, floorplan and global placement with the scan stitch and the guards of its hook, then the DEF
+# and netlist of that stage, both written from its saved database. The layout flow decides whether the
+# stage is out of date, so its database is always handed to it. A constraint that matches nothing is only
+# a warning in the logs of the stages, so ci-flow fails on those lines.
+.PHONY: ci-flow equiv ci-early ci-check FORCE
+CI_DIR = $(BUILD)/ci
+CI_ODB = $(RESULTS)/3_3_place_gp.odb
+CI_DEF = $(CI_DIR)/$(DESIGN).gp.def
+CI_NETLIST = $(CI_DIR)/$(DESIGN).gp.v
+CI_LOGS = $(foreach stage,1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp,$(LAYOUT_LOGS)/$(stage).log)
+ci-flow: $(CI_DEF) $(CI_NETLIST)
+	$(LAYOUT_UNMATCHED) $(CI_LOGS); test $$? -eq 1
+$(CI_ODB): $(FLOW_WORK)/floorplan.mk $(RESULTS)/1_2_yosys.v FORCE
+	$(LAYOUT) $@
+$(CI_DEF) $(CI_NETLIST) &: $(CI_ODB) flow/write_stage.tcl
+	mkdir -p $(CI_DIR)
+	STAGE_ODB=$(CI_ODB) STAGE_DEF=$(CI_DEF) STAGE_NETLIST=$(CI_NETLIST) TAP_CELL=sky130_fd_sc_hd__tapvpwrvgnd_1 \
+	  $(LAYOUT_SHELL) flow/write_stage.tcl
+FORCE:
+
+# The netlist of the CI stage against the RTL; EQUIV_NETLIST names another netlist, EQUIV_DIR another folder.
+EQUIV_NETLIST ?= $(CI_NETLIST)
+EQUIV_DIR ?= $(CI_DIR)/equiv
+equiv: $(EQUIV_NETLIST) $(RTL_FILES) $(SRAM_VIEWS)/.done
+	$(EQUIVALENCE)
+
+# Constraints and taps of the CI stage, then its floorplan and scan targets.
+ci-early: $(CI_DEF)
+	signoff run signoff/$(DESIGN).toml -j 8 --early $(CI_DEF) --out $(CI_DIR)/early
+ci-check: $(CI_DEF)
+	$(MAKE) --no-print-directory check CHECK_DEF=$(CI_DEF) CHECK_STAGE=global
+
+# PICTURE
+# A small and a large PNG of a placed layout; PICTURE_DEF names another one.
+PYTHON_EXE ?= python3
+PICTURE_DEF ?= $(RESULTS)/3_place.def
+PICTURE_DIR = $(BUILD)/pictures
+PICTURE_NAME = $(PICTURE_DIR)/$(basename $(notdir $(PICTURE_DEF)))
+.PHONY: picture
+picture: $(PICTURE_DEF)
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  --tap-cell sky130_fd_sc_hd__tapvpwrvgnd_1 --png $(PICTURE_NAME).png 1200 --png $(PICTURE_NAME)_large.png 4800
+
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(SRAM_VIEWS)
+	rm -rf $(CI_DIR) $(PICTURE_DIR)
 	rm -f $(FLOW_WORK)/floorplan.*
 	find $(SYNTH_DIR) -maxdepth 1 -type f -delete
+
+# CLOCK TREE, ROUTING AND FINAL LAYOUT
+# Each stage starts from the saved result of the one before, and stage-% runs one of them again
+# (stage-4_1_cts, stage-5_1_grt, stage-5_2_route, stage-5_3_fillcell, stage-finish).
+.PHONY: cts route final clock-report
+cts: place
+	$(LAYOUT) cts
+route: cts
+	$(LAYOUT) route
+final: route
+	$(LAYOUT) finish
+
+# CLOCK REPORT
+# Insertion and skew by region at both corners against the clock targets; CLOCK_DEF names another layout,
+# and CLOCK_SPEF is left empty for one that has no extraction.
+CLOCK_DEF ?= $(RESULTS)/6_final.def
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_LIBS_SLOW = $(CELL_LIBERTY) $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_slow.lib
+CLOCK_LIBS_FAST = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_fast.lib
+clock-report:
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=constraints/$(DESIGN)_func.sdc \
+	  $(if $(CLOCK_SPEF),CLOCK_SPEF_SLOW=$(CLOCK_SPEF) CLOCK_SPEF_FAST=$(CLOCK_SPEF)) \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  SRAM_LEF=$(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef SLOW_LIBS="$(CLOCK_LIBS_SLOW)" \
+	  FAST_LIBS="$(CLOCK_LIBS_FAST)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	  $(LAYOUT_SHELL) scripts/clock_report.tcl > $(FLOW_WORK)/clock_report.txt 2>&1; \
+	  status=$$?; grep -E '^(FAIL setup|Error)' $(FLOW_WORK)/clock_report.txt; \
+	  sed -n '/^port/,$$p' $(FLOW_WORK)/clock_report.txt; exit $$status

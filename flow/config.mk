@@ -42,3 +42,23 @@ export POST_GLOBAL_PLACE_TCL = flow/hooks/global_place.tcl
 export POST_RESIZE_TCL = flow/hooks/resize.tcl
 export POST_DETAIL_PLACE_TCL = flow/hooks/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The trunks are built by hand before the tree, and the tree builder gets only the nets below them. Timing
+# repair waits until the constraints are read again with the tree in place.
+export PRE_CTS_TCL = flow/hooks/pre_cts.tcl
+export POST_CTS_TCL = flow/hooks/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = flow/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/hooks/global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = flow/hooks/detail_route.tcl
+export POST_FILLCELL_TCL = flow/hooks/fill.tcl
+
+# FINAL LAYOUT
+export POST_FINAL_REPORT_TCL = flow/hooks/final_report.tcl

@@ -5,6 +5,12 @@ foreach name {CHECK_DEF FLOORPLAN_PLAN FLOW_CONFIG TECH_LEF CELL_LEF SRAM_LEF} {
     exit 1
   }
 }
+# A globally placed design is checked before legalization, CHECK_STAGE=global.
+set stage [expr {[info exists env(CHECK_STAGE)] ? $env(CHECK_STAGE) : "detailed"}]
+if {$stage ni {global detailed}} {
+  puts "FAIL setup: CHECK_STAGE is $stage, not global or detailed"
+  exit 1
+}
 source $env(FLOORPLAN_PLAN)
 read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEF)
@@ -91,23 +97,40 @@ foreach a $boxes {
 verdict sram_spacing [expr {$closest >= 60}] [format "closest SRAMs %.1f um apart" $closest]
 
 # KEEP-OUTS AND CHANNEL BLOCKAGES
-set intruders {}
+# The rows stop a halo short of each SRAM, which keeps legal cells out. Global placement still lets cells
+# into the halo, so there they are only counted.
 set reach [expr {round($halo * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach sram $boxes {
+proc ::near_sram {box} {
+  foreach sram $::boxes {
     lassign $sram name x0 y0 x1 y1
-    if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach && [$box yMax] > $y0 - $reach && \
-        [$box yMin] < $y1 + $reach} {
-      lappend intruders [$inst getName]
+    if {[$box xMax] > $x0 - $::reach && [$box xMin] < $x1 + $::reach && [$box yMax] > $y0 - $::reach && \
+        [$box yMin] < $y1 + $::reach} {
+      return 1
     }
   }
+  return 0
 }
-verdict keepout [expr {[llength $intruders] == 0}] \
-  "[llength $intruders] cells within $halo um of an SRAM [lrange $intruders 0 4]"
+set close_rows {}
+foreach row [$block getRows] {
+  if {[near_sram [$row getBBox]]} {
+    lappend close_rows [$row getName]
+  }
+}
+verdict keepout_rows [expr {[llength [$block getRows]] > 0 && [llength $close_rows] == 0}] \
+  "[llength $close_rows] rows within $halo um of an SRAM [lrange $close_rows 0 4]"
+set intruders {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [near_sram [$inst getBBox]]} {
+    lappend intruders [$inst getName]
+  }
+}
+if {$stage eq "detailed"} {
+  verdict keepout [expr {[llength $intruders] == 0}] \
+    "[llength $intruders] cells within $halo um of an SRAM [lrange $intruders 0 4]"
+} else {
+  puts [format "%-4s %-22s %s" NOTE keepout \
+    "[llength $intruders] cells within $halo um of an SRAM before legalization, not judged"]
+}
 set soft {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {

@@ -1,0 +1,2 @@
+source flow/stage.tcl
+write_stage_def 5_2_route
