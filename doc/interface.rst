@@ -139,9 +139,9 @@ outputs from the response registers).
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock,
-so the logic behind it leaves reset on the second rising edge after the port rises. In test mode the
-synchronizers are bypassed.
+Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock.
+The synchronized reset rises at the second rising edge after the port rises, so the registers behind it
+first load at the third. In test mode the synchronizers are bypassed.
 
 ``drst_n`` alone
   The lane, buffer, crossbar, multiframe timer and sample logic return to reset. The active mode
@@ -158,7 +158,8 @@ synchronizers are bypassed.
   written before the commit, or not at all.
 
 ``frst_n`` alone
-  The pass-through valid flags return to 0. Nothing else is affected.
+  The pass-through valid flags return to 0. The pass-through data registers have no reset and keep
+  loading. Nothing else is affected.
 
 No port accepts a transfer while the logic behind it is in reset. Lane words and SYSREF edges are
 ignored while the ``dclk`` logic is in reset. ``pt_in_valid`` is ignored while the pass-through is in
@@ -192,10 +193,12 @@ this is the lane error rule:
   bit in ERROR.LANE_SKEW.
 
 A word is delivered only when it was received valid and in sync, in the multiframe that the read
-expects, and not in an empty multiframe of a mode change. A row is delivered only when every lane word
-that carries one of its octets is delivered. From the first row of a multiframe that is not
-delivered, no later row of that multiframe is delivered, and ``gclk`` has no edge for them. Every row
-that is delivered leaves exactly once.
+expects, and not in an empty multiframe of a mode change. A frame word is valid when every lane word
+that it takes octets from is delivered. Row *r* of a multiframe is delivered exactly when every frame
+word of that multiframe from 0 to z_r is valid, so from the first row that is not delivered no later row
+of the multiframe is, and ``gclk`` has no edge for them. A frame word can take octets from a lane word
+that carries none of the row's own octets, so this rule is stricter than one on the row's octets alone.
+Every row that is delivered leaves exactly once.
 
 SYSREF and the LMFC
 -------------------
@@ -212,14 +215,15 @@ CONTROL.ARM arms the capture. The next rising edge of SYSREF, at cycle *a*, is c
 count becomes 0 in cycle *a* + 2, so that cycle and every W cycles after it are boundaries, the
 capture disarms, and STATUS.CAPTURED is set. Arming while armed has no further effect. A capture also
 restarts the cycle count used for mode changes (below), and a running read schedule restarts at the
-new boundaries, so rows of the multiframe in progress may be lost.
+new boundaries from read index -3, as at a mode change, so rows of the multiframe in progress may be
+lost.
 
 After a capture, every later rising edge of SYSREF is monitored against the LMFC, as in the same
 article's valid window around the LMFC. The edge's phase is the LMFC count in cycle *a* + 2, recorded
 in SYSREF_STATUS.PHASE. The edge is in the window when the phase is at most WINDOW or at least
 W - WINDOW. An edge outside the window sets ERROR.SYSREF_WINDOW. Monitoring never moves the LMFC.
-SYSREF_STATUS.EDGES counts the edges seen since the last capture, saturating at 65,535. Edges before
-the first capture are ignored.
+SYSREF_STATUS.EDGES counts the edges seen since the last capture, not counting the captured edge,
+saturating at 65,535. Edges before the first capture are ignored.
 
 Sample output
 -------------
@@ -245,7 +249,7 @@ Pass-through
 
 ``pt_in_data`` and ``pt_in_valid`` pass three ``fclk`` registers and appear on ``pt_out_data`` and
 ``pt_out_valid`` three ``fclk`` cycles later, unchanged. The pass-through shares nothing with the
-other clocks. ``pt_out_data`` is undefined until a word has passed after reset.
+other clocks. ``pt_out_data`` is undefined after power-up until the first word has passed.
 
 APB access
 ----------
@@ -327,7 +331,8 @@ Register map
      - ACTIVE_FRAME, ACTIVE_MULTIFRAME, ACTIVE_TAIL, ACTIVE_LANES, ACTIVE_ADVANCE, ACTIVE_WINDOW
      - RO
      - the active set, laid out as MODE_FRAME to MODE_WINDOW; 0x00000000 while the ``dclk`` logic is
-       in reset and before the first status snapshot
+       in reset and before the first status snapshot. The active set's own reset value is 0x00010107,
+       0x01000017, 0x00000000, 0x00FAC688 (ENABLE 0), 0x00000000, 0x00000001.
 
 CONTROL
   Bit 0 COMMIT: 1 delivers the mode registers (MODE_FRAME to MODE_WINDOW) to the ``dclk`` side as the
@@ -336,11 +341,13 @@ CONTROL
 
 STATUS
   Bit 0 DCLK_RESET, bit 1 ARMED, bit 2 CAPTURED, bit 3 PENDING (a set waits to become active), bit 4
-  SCHEDULED (its boundary has been chosen), bit 5 RUNNING (the active set has ENABLE at 1).
+  SCHEDULED (its boundary has been chosen; it stays 1 after the set becomes active at B until the new
+  read schedule starts, in cycle B + RBD_new - LEAD_new - 3), bit 5 RUNNING (the active set has ENABLE
+  at 1).
 
 ERROR
-  Bit 0 SYSREF_WINDOW, bit 1 UNPACK_MISS (a row needed a position outside the candidate list, and
-  its slots were output as 0), bit 2 DROPPED (valid data in the empty multiframe of a mode change),
+  Bit 0 SYSREF_WINDOW, bit 1 UNPACK_MISS (a delivered row needed a position outside a slot's
+  candidate list; that slot is output as 0 and the other slots are unchanged), bit 2 DROPPED (valid data in the empty multiframe of a mode change),
   bits 15 to 8 LANE_SKEW, one per physical lane. Each bit is set by its event and cleared by writing
   1. An event in the same cycle as the clearing write leaves the bit set.
 
@@ -392,7 +399,9 @@ the commit into transfer registers that ``presetn`` does not clear, and the ``dc
 only while the request is up. Outcomes where requests meet:
 
 - A commit while no set is scheduled replaces the pending set, whether or not one was pending.
-- A commit while a set is SCHEDULED is refused (``apb_pslverr``) and has no effect.
+- A commit while a set is SCHEDULED is refused (``apb_pslverr``) and has no effect. SCHEDULED lasts
+  until the new read schedule has started, so that a second change cannot overtake the first one's
+  switch of schedules.
 - A commit or an arm while STATUS.DCLK_RESET is 1, or while the ``dclk`` logic enters reset before
   answering, is refused and has no effect; nothing is replayed when the reset ends.
 - An arm while armed completes normally and changes nothing.
