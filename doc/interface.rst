@@ -173,11 +173,12 @@ Lane *p* delivers one 32-bit word in each cycle in which ``lane_valid[p]`` is 1.
 lane order, first octet in bits 31 to 24. ``lane_somf[p]`` marks the first word of a multiframe and
 is only read with ``lane_valid[p]``.
 
-A lane is written into its buffer only while it belongs to the pending or the active set, and for one
-multiframe after it leaves the active set. A lane enters sync at a valid start-of-multiframe word,
+A lane is written into its buffer only while it belongs to the pending or the active set, for one
+multiframe after it leaves the active set, and as long as the old read schedule still reads it. A lane enters sync at a valid start-of-multiframe word,
 which is written at address 0, and each following valid word is written at the next address. A cycle
 with ``lane_valid[p]`` at 0 takes the lane out of sync, and words are ignored until the next valid
-start-of-multiframe word. LANE_STATUS shows the sync state.
+start-of-multiframe word. LANE_STATUS shows the sync state of the lanes in the pending or active set,
+and 0 for the others.
 
 A word presented in cycle *a* is written into the buffer at the end of cycle *a* + 1 and read at the
 end of the cycle in which its read address is loaded plus one. The release delay of a word is the
@@ -190,7 +191,13 @@ this is the lane error rule:
   between two consecutive first read cycles of that lane.
 - A start-of-multiframe word presented in a first read cycle, two of them between consecutive first
   read cycles, or none between two first read cycles of a lane that stayed in sync, sets that lane's
-  bit in ERROR.LANE_SKEW.
+  bit in ERROR.LANE_SKEW. The window looks back at most one multiframe and never past the lane's
+  previous first read, so a lane that was idle for a while, or a multiframe that grew at a change, is
+  not flagged for old words.
+- A multiframe with two start-of-multiframe words in its window delivers no word.
+- The rule cannot tell a lane that arrives 1 to W - 1 cycles too late from one that arrives W - 1 to 1
+  cycles early for the next multiframe: such a lane is read one multiframe late with no error. The link
+  layer's lane alignment must keep every lane within the residence window.
 
 A word is delivered only when it was received valid and in sync, in the multiframe that the read
 expects, and not in an empty multiframe of a mode change. A frame word is valid when every lane word
@@ -216,7 +223,11 @@ count becomes 0 in cycle *a* + 2, so that cycle and every W cycles after it are 
 capture disarms, and STATUS.CAPTURED is set. Arming while armed has no further effect. A capture also
 restarts the cycle count used for mode changes (below), and a running read schedule restarts at the
 new boundaries from read index -3, as at a mode change, so rows of the multiframe in progress may be
-lost.
+lost. When RBD - LEAD is below 3, the restart waits for the first boundary whose index -3 is still
+ahead, so more than one multiframe can be lost. A capture before the boundary B of a scheduled change
+cancels the schedule, and the set stays pending and is scheduled again on the new count. A capture
+after B completes the change and restarts the schedule with the new set. A capture that falls on an
+existing boundary restarts the count and moves nothing.
 
 After a capture, every later rising edge of SYSREF is monitored against the LMFC, as in the same
 article's valid window around the LMFC. The edge's phase is the LMFC count in cycle *a* + 2, recorded
@@ -406,10 +417,15 @@ only while the request is up. Outcomes where requests meet:
   answering, is refused and has no effect; nothing is replayed when the reset ends.
 - An arm while armed completes normally and changes nothing.
 - A second commit or arm waits until the handshake of the previous one has returned to idle.
+- The ``dclk`` side decides on SCHEDULED one cycle before it takes the set. A commit that arrives in
+  the cycle in which a boundary D is chosen is taken: the schedule is cancelled and the new set is
+  scheduled on its own count.
+- D is not chosen while a schedule start from an earlier change or a capture is still to come, so a
+  commit just after a capture can be scheduled one or more qualifying boundaries later.
 
 A pending set becomes active at an LMFC boundary of the active mode. First the cycle count since the
 last capture (or since the ``dclk`` reset, before any capture) is reduced modulo the new multiframe
-length W_new, which takes about 70 cycles. The set is then scheduled at the first boundary D of the
+length W_new, which takes 77 cycles from the set's arrival on ``dclk``. The set is then scheduled at the first boundary D of the
 active mode at which D + 4 W_old has a count that is a multiple of W_new, and becomes active at
 B = D + 4 W_old. The count is 64 bits wide and never wraps in practice. The transmitter's LMFC and
 ours therefore stay aligned across a change of multiframe length.

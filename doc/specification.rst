@@ -65,8 +65,9 @@ Crossings
   both low, so they are stable whenever ``dclk`` can copy them. A ``presetn`` in the middle of a
   commit therefore delivers either the whole new set or nothing, and a reset of either side alone
   creates no request and loses no acknowledge.
-- ``dclk`` reset state to ``pclk``. ``drst_n`` also drives a reset synchronizer on ``pclk``, which
-  asserts at once and releases two ``pclk`` edges after ``drst_n`` rises. While it is asserted, a
+- ``dclk`` reset state to ``pclk``. The synchronized ``dclk`` reset also drives a reset synchronizer
+  on ``pclk``, which asserts at once and releases two ``pclk`` edges after the ``dclk`` logic leaves
+  reset, so STATUS.DCLK_RESET covers the ``dclk`` synchronizer too. While it is asserted, a
   commit or arm is withdrawn and answered with ``apb_pslverr``, so no request is left standing to be
   replayed when ``dclk`` leaves reset, however short the reset pulse.
 - ``dclk`` to ``pclk``, status. A continuous four-phase snapshot loop carries the status, the active
