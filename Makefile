@@ -1,5 +1,5 @@
 DESIGN = kilgore_jtl
-UNPACK_SOURCES ?= 48
+UNPACK_SOURCES ?= 40
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 BUILD = build
@@ -148,3 +148,18 @@ clock-report:
 	  $(LAYOUT_SHELL) scripts/clock_report.tcl > $(FLOW_WORK)/clock_report.txt 2>&1; \
 	  status=$$?; grep -E '^(FAIL setup|Error)' $(FLOW_WORK)/clock_report.txt; \
 	  sed -n '/^port/,$$p' $(FLOW_WORK)/clock_report.txt; exit $$status
+
+# CONTINUOUS INTEGRATION
+# The lock, the bench and its mutants on the RTL, the reference model's enumeration and generated files,
+# then the flow through global placement with its equivalence proof, early sign-off and floorplan check.
+.PHONY: ci model-test bench-check
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_THREADS ?= 8
+
+model-test:
+	python3 -m unittest discover -s tests -p 'test_model*.py'
+
+bench-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/bench
+
+ci: model-test bench-check ci-flow equiv ci-early ci-check

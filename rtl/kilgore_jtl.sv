@@ -2,7 +2,7 @@
 module kilgore_jtl
   import jtl_pkg::*;
 #(
-  parameter int UNPACK_SOURCES = 48
+  parameter int UNPACK_SOURCES = 40
 ) (
   input  logic         dclk,
   input  logic         drst_n,

@@ -1,0 +1,76 @@
+include = "signoff/kilgore_jtl.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/kilgore_jtl.synth.v"
+def = "build/flow/results/sky130hd/kilgore_jtl/base/6_final.def"
+gds = "build/flow/results/sky130hd/kilgore_jtl/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/kilgore_jtl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kilgore_jtl_shift.sdc"]
+
+# MACROS
+# Run-time copy of the kit's LEF with antenna gate areas on the inputs, which the kit's view lacks.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the kit's SRAM view limits address and mask pins to a 0.04 ns transition, which no cell of the library meets; the pins are held to the SDC's max_transition instead"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after synthesis, in the layout flow"
+
+# PORTS
+# Drivers and loads of the neighbouring blocks, and budgets in scan shift, which the limits leave open.
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "lane_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "sysref"
+modes = ["shift"]
+input_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "pt_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "pt_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 9.0]
