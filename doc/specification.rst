@@ -6,7 +6,7 @@ decoded octets from the link layer, holds each lane in its own elastic buffer un
 release point, restores frame order with an octet crossbar, unpacks the samples with a nibble
 crossbar, and presents 24 sample slots of 16 bits on a gapped clock. A 160-bit pass-through bus on its
 own clock crosses the block from west to east. The block is one flat level, ``kilgore_jtl``, in
-sky130hd with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and about 34,000 standard cells.
+sky130hd with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and about 60,000 standard cells.
 
 The ports, resets, registers and the rules where requests meet are in :doc:`interface`. This document
 defines the behaviour behind them, derives the main sizes, and gives the floorplan, the clock trunk and
@@ -431,7 +431,12 @@ Units
      - ``sky130_fd_sc_hd__sdlclkp_4``, two-flop synchronizer, reset synchronizer with test bypass
 
 The cell count of each unit at the first synthesis, and the choice of ``UNPACK_SOURCES`` that follows
-from it, are recorded in the run records.
+from it, are recorded in the run records (run R1). The plan's 34,000 cells assumed crossbars of mux4
+cells. Synthesis builds the 128-way and 40-way choices from AOI222 and NAND decode trees instead,
+which take about twice the cells for about 40% less area, so the design counts 60,291 cells at
+``UNPACK_SOURCES`` = 40 (0.476 mm2 of cells) and 66,344 at 64. We set ``UNPACK_SOURCES`` to 40, the
+setting nearest the plan, and correct the planned size to about 60,000 cells. Nothing was padded or
+cut to reach a size.
 
 Floorplan
 ---------
