@@ -29,3 +29,4 @@ LAYOUT_LOGS = $(FLOW_WORK)/logs/sky130hd/$(DESIGN)/base
 LAYOUT_UNMATCHED = grep -H -E '\[WARNING STA-(03(49|51|53|61|63|66)|047[0-9]|0101)\]'
 
 include tools/equiv.mk
+include tools/sim.mk
