@@ -116,7 +116,7 @@ picture: $(PICTURE_DEF)
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(SRAM_VIEWS)
-	rm -rf $(CI_DIR) $(PICTURE_DIR)
+	rm -rf $(CI_DIR) $(PICTURE_DIR) $(SIM_DIR)
 	rm -f $(FLOW_WORK)/floorplan.*
 	find $(SYNTH_DIR) -maxdepth 1 -type f -delete
 
@@ -148,6 +148,61 @@ clock-report:
 	  $(LAYOUT_SHELL) scripts/clock_report.tcl > $(FLOW_WORK)/clock_report.txt 2>&1; \
 	  status=$$?; grep -E '^(FAIL setup|Error)' $(FLOW_WORK)/clock_report.txt; \
 	  sed -n '/^port/,$$p' $(FLOW_WORK)/clock_report.txt; exit $$status
+
+# NETLIST SIMULATIONS
+# Scan shift and the reset check take the netlist of the CI stage, the latency runs the routed netlist. A
+# NETLIST given on the command line replaces all three, and SCAN_CHAINS another listing of the chains.
+.PHONY: scan-sim reset-sim latency-check
+SIM_DIR = $(BUILD)/sim
+sim_netlist = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(1))
+SCAN_NETLIST = $(call sim_netlist,$(CI_NETLIST))
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+RESET_NETLIST = $(call sim_netlist,$(CI_NETLIST))
+LATENCY_NETLIST = $(call sim_netlist,$(RESULTS)/6_final.v)
+LATENCY_RUNS = workload modes
+# The latency count of a row, from "Kilgore-JTL ports and registers", section "Sample output"
+LATENCY_CYCLES = 5
+
+# The kit's SRAM model prints every access, so the runs take a quiet copy of it.
+SIM_SRAM_MODEL = $(SIM_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.v
+$(SIM_SRAM_MODEL): $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@.tmp
+	grep -q 'parameter VERBOSE = 0 ;' $@.tmp
+	mv $@.tmp $@
+
+# A run passes only on a clean exit and the bench's own verdict line. Without a verdict the log's end is shown.
+define sim_verdict
+status=$$?; grep -E '$(2)' $(1); \
+  grep -q -E '^$(3) (PASS|FAIL)' $(1) || grep -v warning $(1) | tail -20; \
+  if [ $$status -ne 0 ] || ! grep -q '^$(3) PASS' $(1); then echo "$(1): exit $$status"; exit 1; fi
+endef
+
+scan-sim: $(SIM_SRAM_MODEL)
+	@mkdir -p $(SIM_DIR)/scan
+	python3 scripts/scan_bench.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $(SIM_DIR)/scan/scan_shift_tb.sv
+	$(SIMULATE_NETLIST) $(SIM_SRAM_MODEL) $(SCAN_NETLIST) $(SIM_DIR)/scan/scan_shift_tb.sv --top scan_shift_tb \
+	  > $(SIM_DIR)/scan/sim.log 2>&1; $(call sim_verdict,$(SIM_DIR)/scan/sim.log,^(chain|SCAN),SCAN)
+
+reset-sim: $(SIM_SRAM_MODEL)
+	@mkdir -p $(SIM_DIR)/reset
+	python3 scripts/reset_bench.py --netlist $(RESET_NETLIST) --out $(SIM_DIR)/reset/reset_x_tb.sv
+	$(SIMULATE_NETLIST) $(SIM_SRAM_MODEL) $(RESET_NETLIST) $(SIM_DIR)/reset/reset_x_tb.sv --top reset_x_tb \
+	  > $(SIM_DIR)/reset/sim.log 2>&1; $(call sim_verdict,$(SIM_DIR)/reset/sim.log,\] ERROR|unknown|known at|^RESET,RESET X)
+
+# The project's bench on the netlist, from the project's root, where it finds its cases.
+latency-check: $(SIM_SRAM_MODEL)
+	@test -f $(LATENCY_NETLIST) || { echo "missing $(LATENCY_NETLIST)"; exit 1; }
+	@mkdir -p $(SIM_DIR)/latency
+	@rm -f $(SIM_DIR)/latency/*.log
+	status=0; for run in $(LATENCY_RUNS); do \
+	  $(SIMULATE_NETLIST) $(SIM_SRAM_MODEL) $(LATENCY_NETLIST) tb/$(DESIGN)_tb.sv --top $(DESIGN)_tb +test=$$run \
+	    > $(SIM_DIR)/latency/$$run.log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ]; then status=1; grep -v warning $(SIM_DIR)/latency/$$run.log | tail -20; \
+	    echo "$$run: exit $$code"; fi; \
+	done; \
+	python3 scripts/latency_check.py --cycles $(LATENCY_CYCLES) --netlist $(LATENCY_NETLIST) \
+	  $(foreach run,$(LATENCY_RUNS),$(SIM_DIR)/latency/$(run).log) && exit $$status
 
 # CONTINUOUS INTEGRATION
 # The lock, the bench and its mutants on the RTL, the reference model's enumeration and generated files,
