@@ -123,6 +123,13 @@ foreach inst [$block getInsts] {
 
 # Serpentine through rows of the given height, north to south. Falling-edge flops lead, so that each one
 # passes its bit to a rising-edge flop.
+proc ::good_end {inst port} {
+  if {[first_stage $inst $port]} {
+    return 0
+  }
+  return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+}
+
 proc ::serpentine {flops row_bin} {
   set keyed {}
   foreach flop $flops {
@@ -171,16 +178,17 @@ dict for {port numbers} $chain_plan {
     }
     set list [lmap flop $members { lindex $flop 0 }]
     set gated_list [lmap flop $tail { lindex $flop 0 }]
-    # The chain must not end on the first stage of a synchronizer.
+    # The chain must not end on the first stage of a synchronizer, and ends on a flop with a reset so
+    # that scan_out is known in functional operation.
     set last [expr {[llength $gated_list] ? [lindex $gated_list end] : [lindex $list end]}]
-    if {[first_stage $last $port]} {
+    if {![good_end $last $port]} {
       if {[llength $gated_list]} {
         set work $gated_list
       } else {
         set work $list
       }
       for {set i [expr {[llength $work] - 2}]} {$i >= 0} {incr i -1} {
-        if {![first_stage [lindex $work $i] $port]} {
+        if {[good_end [lindex $work $i] $port]} {
           set work [concat [lreplace $work $i $i] [list [lindex $work $i]]]
           break
         }
