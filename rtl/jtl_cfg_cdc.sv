@@ -81,8 +81,8 @@ module jtl_cfg_cdc
 
   // SYNCHRONIZERS INTO DCLK
   // The levels read 1 in reset. With the ready flags this keeps a request that
-  // was up across a dclk reset from being answered after the reset; the pclk
-  // side withdraws it instead.
+  // was up across a dclk reset from being answered after the reset. The pclk
+  // side withdraws such a request instead.
   jtl_sync #(.RESET_VALUE(1'b1)) u_commit_level_sync (
     .clk   (dclk),
     .rst_n (drst_n),
