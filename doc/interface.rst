@@ -164,7 +164,10 @@ first load at the third. In test mode the synchronizers are bypassed.
 No port accepts a transfer while the logic behind it is in reset. Lane words and SYSREF edges are
 ignored while the ``dclk`` logic is in reset. ``pt_in_valid`` is ignored while the pass-through is in
 reset. An APB access is not completed (``apb_pready`` stays 0) while the APB logic is in reset, and
-an access whose setup phase falls in reset completes once the reset has been released.
+an access whose setup phase falls in reset completes once the reset has been released. The APB master
+must end a transfer that is in progress when ``presetn`` falls, as AMBA requires: the slave cannot
+tell an access held across the reset from a new one, and would perform it again after the reset
+(a commit would then deliver the reset values).
 
 Lane input
 ----------
@@ -271,7 +274,9 @@ an ordinary access completes in its first access cycle, without a wait state. A 
 and a read samples its register, at that same edge.
 
 - A write to CONTROL with COMMIT or ARM at 1 waits (``apb_pready`` 0) until the request has been
-  answered by the ``dclk`` side, then completes. ``apb_pslverr`` is 1 if the request was refused.
+  answered by the ``dclk`` side, then completes. ``apb_pslverr`` is 1 if the request was refused. With
+  80 and 50 MHz clocks this takes six wait states.
+- ``apb_penable`` is not needed by this rule and is not read.
 - An access to an address outside the map completes with ``apb_pslverr`` 1 and has no effect.
 - Writes to read-only registers and reserved bits are ignored. Reserved bits read 0.
 
@@ -360,7 +365,9 @@ ERROR
   Bit 0 SYSREF_WINDOW, bit 1 UNPACK_MISS (a delivered row needed a position outside a slot's
   candidate list; that slot is output as 0 and the other slots are unchanged), bit 2 DROPPED (valid data in the empty multiframe of a mode change),
   bits 15 to 8 LANE_SKEW, one per physical lane. Each bit is set by its event and cleared by writing
-  1. An event in the same cycle as the clearing write leaves the bit set.
+  1. Events reach ERROR with a status snapshot, so a snapshot that arrives at the clearing write's
+  edge leaves its bits set, and an event that happened on ``dclk`` shortly before the write but
+  arrives with a later snapshot sets its bit again after the clear.
 
 IRQ_ENABLE
   The same bits as ERROR. ``apb_irq`` is 1 while any enabled ERROR bit is 1, one ``pclk`` cycle after
@@ -398,9 +405,10 @@ UNPACK_MISS).
 
 Status crossing
   STATUS (but DCLK_RESET), LANE_STATUS, SYSREF_STATUS, ACTIVE_* and the events behind ERROR reach the
-  APB side as one snapshot, refreshed continuously by a four-phase handshake (about every 10 ``pclk``
-  cycles). A read returns the last complete snapshot, so a read that races an update returns the
-  snapshot before or after it, never a mixture. Events are never lost or counted twice.
+  APB side as one snapshot, refreshed continuously by a four-phase handshake. A read returns the last complete snapshot, so a read that races an update returns the
+  snapshot before or after it, never a mixture. Events are never lost or counted twice, except that a
+  ``dclk`` reset clears events not yet carried by a snapshot. The snapshot repeats every 8 ``pclk``
+  cycles.
 
 Commits and mode changes
 ------------------------
@@ -416,7 +424,11 @@ only while the request is up. Outcomes where requests meet:
 - A commit or an arm while STATUS.DCLK_RESET is 1, or while the ``dclk`` logic enters reset before
   answering, is refused and has no effect; nothing is replayed when the reset ends.
 - An arm while armed completes normally and changes nothing.
-- A second commit or arm waits until the handshake of the previous one has returned to idle.
+- A second commit or arm waits until the handshake of the previous one has returned to idle. After
+  ``presetn`` a new request also waits four ``pclk`` cycles, so that an acknowledge still on its way
+  for a withdrawn request is not taken as the answer to the next one.
+- A commit answered just before the ``dclk`` logic enters reset may complete with or without
+  ``apb_pslverr``; either way the reset discards the set.
 - The ``dclk`` side decides on SCHEDULED one cycle before it takes the set. A commit that arrives in
   the cycle in which a boundary D is chosen is taken: the schedule is cancelled and the new set is
   scheduled on its own count.
