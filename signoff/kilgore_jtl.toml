@@ -74,3 +74,47 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 9.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["drst_n", "frst_n", "presetn"]
+modes = ["func"]
+reason = "the three reset ports are asserted asynchronously and released through a two-flop reset synchronizer on their own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_drst_sync.sync_stage2"]
+modes = ["func"]
+reason = "the synchronized dclk reset drives a reset synchronizer on pclk, so that the register side sees the dclk reset state at once and its release after the dclk logic has left reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.commit_level", "u_cfg_cdc.arm_level", "u_cfg_cdc.status_level", "u_cfg_cdc.commit_ack", "u_cfg_cdc.arm_ack", "u_cfg_cdc.status_ack"]
+reason = "request and acknowledge levels of the four-phase commit, arm and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.commit_transfer"]
+reason = "the transfer registers are loaded only while the request and the synchronized acknowledge are low, and dclk copies them only while the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.commit_verdict"]
+reason = "the verdict is loaded as the acknowledge rises and read on pclk only with the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.status_hold", "u_cfg_cdc.events_hold"]
+reason = "the status and event words are held while the snapshot acknowledge is up and taken on pclk only when its synchronized copy rises"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_5"]
+reason = "the lockup latch between the last dclk flop and the gclk registers of scan chain 5"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "registers are word aligned, the response rule needs no penable, and no register has bits 30 to 28"
