@@ -13,6 +13,7 @@
     "rtl/jtl_select_gen.sv",
     "rtl/jtl_octet_xbar.sv",
     "rtl/jtl_unpack_xbar.sv",
+    "rtl/jtl_xbar_column.sv",
     "rtl/jtl_gap_gen.sv",
     "rtl/jtl_sample_out.sv",
     "rtl/jtl_frame_path.sv",

@@ -6,7 +6,7 @@ module jtl_frame_path
 ) (
   input  logic          clk,          // free-running dclk
   input  logic          rst_n,
-  input  logic [4:0]    clk_south,    // select and unpack window regions, one per south tap
+  input  logic [4:0]    clk_south,    // gates 0, 1, 3 and 4 for the bit columns, 2 for the select generator
   input  logic [1:0]    clk_octet,    // frame word halves, octets 0-15 and 16-31
   input  logic [4:0]    gclk,         // gap gate outputs, one per south tap
   input  read_t         read,         // schedule as presented to the read address registers
@@ -19,43 +19,123 @@ module jtl_frame_path
 );
 
   localparam int SELECT_BITS = $clog2(UNPACK_SOURCES + 1);
+  localparam int COLUMNS = 4;
 
-  logic [32*7-1:0]            octet_select;
-  logic [2:0]                 octet_lanes_m1;
-  logic                       row_complete;
-  logic                       row_miss;
+  logic [32*7-1:0]              octet_select;
+  logic [2:0]                   lanes_m1;
+  logic                         np16;
+  logic                         row_complete;
+  logic                         row_miss;
   logic [SLOTS*SELECT_BITS-1:0] unpack_select;
-  logic [SOUTH_TAPS*3-1:0]    unpack_lanes_m1;
-  logic [SOUTH_TAPS-1:0]      unpack_np16;
-  logic                       row_first;
-  logic [255:0]               frame_word;
-  logic                       word_valid;
-  logic [SLOTS*16-1:0]        slot_data;
+  logic                         row_first;
+  logic                         word_valid;
+  logic [SLOTS*16-1:0]          slot_data;
 
   jtl_select_gen #(
     .UNPACK_SOURCES(UNPACK_SOURCES)
   ) u_select_gen (
-    .clk_south       (clk_south),
+    .clk             (clk_south[2]),
     .read            (read),
     .octet_select    (octet_select),
-    .octet_lanes_m1  (octet_lanes_m1),
+    .octet_lanes_m1  (lanes_m1),
+    .np16            (np16),
     .row_complete    (row_complete),
     .row_miss        (row_miss),
     .unpack_select   (unpack_select),
-    .unpack_lanes_m1 (unpack_lanes_m1),
-    .unpack_np16     (unpack_np16),
     .row_first       (row_first)
   );
 
-  jtl_octet_xbar u_octet_xbar (
-    .clk_octet   (clk_octet),
-    .select      (octet_select),
-    .lanes_m1    (octet_lanes_m1),
-    .stage_data  (stage_data),
-    .stage_valid (stage_valid),
-    .frame_word  (frame_word),
-    .word_valid  (word_valid)
+  // BIT COLUMNS
+  // Column k takes bits k and k + 4 of every stage byte and gives bit k of every sample nibble. Each
+  // column has a south gate of its own, which follows the column's registers to the nearest tap.
+
+  logic [127:0]      stage_low [COLUMNS];
+  logic [127:0]      stage_high [COLUMNS];
+  logic [SLOTS*4-1:0] slot_bits [COLUMNS];
+  logic [COLUMNS-1:0] column_valid;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_bits
+    for (genvar octet = 0; octet < 128; octet++) begin : g_stage
+      assign stage_low[column][octet] = stage_data[8*octet+column];
+      assign stage_high[column][octet] = stage_data[8*octet+column+4];
+    end
+
+    for (genvar nibble = 0; nibble < 4 * SLOTS; nibble++) begin : g_slot
+      assign slot_data[4*nibble+column] = slot_bits[column][nibble];
+    end
+  end
+
+  jtl_xbar_column #(
+    .UNPACK_SOURCES (UNPACK_SOURCES),
+    .COLUMN         (0)
+  ) u_column_0 (
+    .clk           (clk_south[0]),
+    .clk_octet     (clk_octet),
+    .octet_select  (octet_select),
+    .lanes_m1      (lanes_m1),
+    .np16          (np16),
+    .unpack_select (unpack_select),
+    .stage_low     (stage_low[0]),
+    .stage_high    (stage_high[0]),
+    .stage_valid   (stage_valid),
+    .slot_bits     (slot_bits[0]),
+    .word_valid    (column_valid[0])
   );
+
+  jtl_xbar_column #(
+    .UNPACK_SOURCES (UNPACK_SOURCES),
+    .COLUMN         (1)
+  ) u_column_1 (
+    .clk           (clk_south[1]),
+    .clk_octet     (clk_octet),
+    .octet_select  (octet_select),
+    .lanes_m1      (lanes_m1),
+    .np16          (np16),
+    .unpack_select (unpack_select),
+    .stage_low     (stage_low[1]),
+    .stage_high    (stage_high[1]),
+    .stage_valid   (stage_valid),
+    .slot_bits     (slot_bits[1]),
+    .word_valid    (column_valid[1])
+  );
+
+  jtl_xbar_column #(
+    .UNPACK_SOURCES (UNPACK_SOURCES),
+    .COLUMN         (2)
+  ) u_column_2 (
+    .clk           (clk_south[3]),
+    .clk_octet     (clk_octet),
+    .octet_select  (octet_select),
+    .lanes_m1      (lanes_m1),
+    .np16          (np16),
+    .unpack_select (unpack_select),
+    .stage_low     (stage_low[2]),
+    .stage_high    (stage_high[2]),
+    .stage_valid   (stage_valid),
+    .slot_bits     (slot_bits[2]),
+    .word_valid    (column_valid[2])
+  );
+
+  jtl_xbar_column #(
+    .UNPACK_SOURCES (UNPACK_SOURCES),
+    .COLUMN         (3)
+  ) u_column_3 (
+    .clk           (clk_south[4]),
+    .clk_octet     (clk_octet),
+    .octet_select  (octet_select),
+    .lanes_m1      (lanes_m1),
+    .np16          (np16),
+    .unpack_select (unpack_select),
+    .stage_low     (stage_low[3]),
+    .stage_high    (stage_high[3]),
+    .stage_valid   (stage_valid),
+    .slot_bits     (slot_bits[3]),
+    .word_valid    (column_valid[3])
+  );
+
+  assign word_valid = &column_valid;
+
+  // ROW DELIVERY AND OUTPUT
 
   jtl_gap_gen u_gap_gen (
     .clk           (clk),
@@ -67,17 +147,6 @@ module jtl_frame_path
     .word_valid    (word_valid),
     .gap_enable    (gap_enable),
     .unpack_miss   (unpack_miss)
-  );
-
-  jtl_unpack_xbar #(
-    .UNPACK_SOURCES(UNPACK_SOURCES)
-  ) u_unpack_xbar (
-    .clk_south  (clk_south),
-    .frame_word (frame_word),
-    .select     (unpack_select),
-    .lanes_m1   (unpack_lanes_m1),
-    .np16       (unpack_np16),
-    .slot_data  (slot_data)
   );
 
   jtl_sample_out u_sample_out (

@@ -5,16 +5,15 @@ module jtl_select_gen
 #(
   parameter int UNPACK_SOURCES = 48
 ) (
-  input  logic [4:0]                                       clk_south,
-  input  read_t                                            read,
-  output logic [32*7-1:0]                                  octet_select,    // position k: {lane, depth, byte}
-  output logic [2:0]                                       octet_lanes_m1,
-  output logic                                             row_complete,
-  output logic                                             row_miss,
-  output logic [SLOTS*$clog2(UNPACK_SOURCES+1)-1:0]        unpack_select,
-  output logic [SOUTH_TAPS*3-1:0]                          unpack_lanes_m1,
-  output logic [SOUTH_TAPS-1:0]                            unpack_np16,
-  output logic                                             row_first
+  input  logic                                       clk,             // middle south gate
+  input  read_t                                      read,
+  output logic [32*7-1:0]                            octet_select,    // position k: {lane, depth, byte}, registered in each column
+  output logic [2:0]                                 octet_lanes_m1,
+  output logic                                       np16,
+  output logic                                       row_complete,
+  output logic                                       row_miss,
+  output logic [SLOTS*$clog2(UNPACK_SOURCES+1)-1:0]  unpack_select,   // registered in each column
+  output logic                                       row_first
 );
 
   localparam int SELECT_BITS = $clog2(UNPACK_SOURCES + 1);
@@ -60,7 +59,7 @@ module jtl_select_gen
   logic [23:0] lane_map_a;
   logic [15:0] advance_a;      // per physical lane
 
-  always_ff @(posedge clk_south[2]) begin
+  always_ff @(posedge clk) begin
     restart_a <= read.run && read.index == -10'sd3;
     load_a <= read.run && read.index == -10'sd2;
     double_a <= read.run && read.index == -10'sd1;
@@ -93,7 +92,7 @@ module jtl_select_gen
   logic [23:0] lane_map_b;
   logic [15:0] lane_advance_b;
 
-  always_ff @(posedge clk_south[2]) begin
+  always_ff @(posedge clk) begin
     present_b <= present_a;
     double_b <= double_a;
     lanes_m1_b <= lanes_m1_a;
@@ -168,7 +167,7 @@ module jtl_select_gen
   logic [3:0] offset_plus;     // lane carry only
   logic [3:0] offset_minus;    // octet carry only
 
-  always_ff @(posedge clk_south[2]) begin
+  always_ff @(posedge clk) begin
     lane_step <= lane_remainder[2:0];
     octet_step <= step_remainder[4:0];
     offset_same <= same_next;
@@ -221,7 +220,7 @@ module jtl_select_gen
     assign lane_sum = {1'b0, lane_in} + (apply ? {1'b0, lane_step} : 4'd0) + {3'd0, octet_carry};
     assign lane_carry = lane_sum >= lanes_b;
 
-    always_ff @(posedge clk_south[group < 4 ? 1 : 3]) begin
+    always_ff @(posedge clk) begin
       lane_q <= lane_carry ? 3'(lane_sum - lanes_b) : lane_sum[2:0];
       left_q <= octet_carry ? left_less[4:0] + octets_b : left_less[4:0];
       offset_q <= offset_in + (octet_carry == lane_carry ? (apply ? offset_same : 4'd0)
@@ -265,14 +264,11 @@ module jtl_select_gen
     assign fourth_octet[group] = octet_after(third_octet[group], lanes_m1_b, octets_m1_b, octets_b[3:0]);
   end
 
-  logic [32*7-1:0] select_b;
-
   for (genvar position = 0; position < 32; position++) begin : g_position
     logic [2:0] lane;
     logic [3:0] offset;
     logic [2:0] physical;
     logic [1:0] depth;
-    logic [6:0] select_q;
 
     localparam int GROUP = position / 4;
 
@@ -287,13 +283,7 @@ module jtl_select_gen
     end
     assign physical = lane_map_b[3*lane +: 3];
     assign depth = lane_advance_b[2*lane +: 2] - offset[3:2];
-    assign select_b[7*position +: 7] = {physical, depth, offset[1:0]};
-
-    always_ff @(posedge clk_south[position < 16 ? 1 : 3]) begin
-      select_q <= select_b[7*position +: 7];
-    end
-
-    assign octet_select[7*position +: 7] = select_q;
+    assign octet_select[7*position +: 7] = {physical, depth, offset[1:0]};
   end
 
   // TAIL CONSTANTS
@@ -353,7 +343,7 @@ module jtl_select_gen
   assign starts_next = start_in < 8'd24 ? tail_pattern << start_in[4:0] : 24'd0;
   assign start_shifted = start_in - 8'(tail_remainder) + (start_in < 8'(tail_remainder) ? tail_b : 8'd0);
 
-  always_ff @(posedge clk_south[2]) begin
+  always_ff @(posedge clk) begin
     if (row_init || row_done) begin
       remaining <= span_base + $signed({1'b0, row_span});
       next_frame_start <= start_shifted;
@@ -382,7 +372,7 @@ module jtl_select_gen
   logic       first_c;
   logic [4:0] tail_count_c [SLOTS];
 
-  always_ff @(posedge clk_south[2]) begin
+  always_ff @(posedge clk) begin
     octet_lanes_m1 <= lanes_m1_b;
     np16_c <= np16_b;
     row_complete <= row_done;
@@ -393,7 +383,7 @@ module jtl_select_gen
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_count
     logic [4:0] count_q;
 
-    always_ff @(posedge clk_south[slot / 5]) begin
+    always_ff @(posedge clk) begin
       count_q <= tail_count[slot];
     end
 
@@ -413,34 +403,14 @@ module jtl_select_gen
     assign key = np16_c ? {5'b10000, excess_c[5:3]} : {1'b0, {1'b0, excess_c} + {2'b00, tail_count_c[slot]}};
     assign index = LOOKUP[key*SELECT_BITS +: SELECT_BITS];
     assign slot_miss[slot] = index == SELECT_BITS'(UNPACK_SOURCES);
-
-    logic [SELECT_BITS-1:0] index_q;
-
-    always_ff @(posedge clk_south[slot / 5]) begin
-      index_q <= index;
-    end
-
-    assign unpack_select[slot*SELECT_BITS +: SELECT_BITS] = index_q;
+    assign unpack_select[slot*SELECT_BITS +: SELECT_BITS] = index;
   end
 
   assign row_miss = |slot_miss;
 
-  // STAGE D: COPIES FOR THE SLOT GROUPS
+  assign np16 = np16_c;
 
-  for (genvar tap = 0; tap < SOUTH_TAPS; tap++) begin : g_tap
-    logic [2:0] lanes_m1_q;
-    logic       np16_q;
-
-    always_ff @(posedge clk_south[tap]) begin
-      lanes_m1_q <= octet_lanes_m1;
-      np16_q <= np16_c;
-    end
-
-    assign unpack_lanes_m1[3*tap +: 3] = lanes_m1_q;
-    assign unpack_np16[tap] = np16_q;
-  end
-
-  always_ff @(posedge clk_south[0]) begin
+  always_ff @(posedge clk) begin
     row_first <= first_c;
   end
 
