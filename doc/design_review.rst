@@ -149,3 +149,11 @@ Second review
        frame layout (one tail nibble after every n samples). With exact packing alone 15 candidates a
        slot would do; tail packing needs up to 65, which is what ``UNPACK_SOURCES`` now chooses among.
      - bench run ``modes`` (tail-packed modes); model enumeration and coverage test
+
+Changes after the reviews
+-------------------------
+
+The split of the read path into four bit columns, each with its own copy of the select registers,
+followed from the global-route overflow of run R4, not from a review. It keeps the function, the
+latency and the candidate lists, and the bench and the frame-path checks pass on it. It has not had a
+review of its own yet.

@@ -6,7 +6,7 @@ decoded octets from the link layer, holds each lane in its own elastic buffer un
 release point, restores frame order with an octet crossbar, unpacks the samples with a nibble
 crossbar, and presents 24 sample slots of 16 bits on a gapped clock. A 160-bit pass-through bus on its
 own clock crosses the block from west to east. The block is one flat level, ``kilgore_jtl``, in
-sky130hd with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and about 60,000 standard cells.
+sky130hd with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros and about 67,000 standard cells.
 
 The ports, resets, registers and the rules where requests meet are in :doc:`interface`. This document
 defines the behaviour behind them, derives the main sizes, and gives the floorplan, the clock trunk and
@@ -207,6 +207,20 @@ The select generator follows the octet positions from one frame word to the next
 in lane-frame units, with the quotients and remainders of 4L by F and by L prepared when the mode is
 loaded, so no division is in the per-cycle path. Octets from 4L to 31 are unused.
 
+Bit columns
+~~~~~~~~~~~
+
+Bit *b* of every frame-word octet only takes bit *b* of a source octet, and bit *k* of every output
+nibble only takes bit *k* of a window nibble, which is bit *k* or *k* + 4 of a frame-word octet. The
+path from the staging words to the sample registers therefore splits into four independent bit
+columns. Column *k* takes stage bits *k* and *k* + 4 of every byte (256 bits), holds octet bits *k*
+and *k* + 4 of the frame word, nibble bit *k* of the window, and bit *k* of every output nibble. Each
+column keeps its own registered copy of the octet and unpack selects, so only binary select words
+cross between columns and the decoders stay inside them. An unstructured placement of the two
+crossbars made every net span the whole crossbar area, and global routing overflowed by about
+228,000 tracks; the columns halved that (run records R4 and R6). The copies add about 1,100
+registers.
+
 Unpack window and candidates
 ----------------------------
 
@@ -400,11 +414,11 @@ Units
    * - Frame path
      - ``jtl_frame_path``
      - dclk, gclk
-     - holds the five units below
+     - holds the units below, with the crossbars in four bit columns (``jtl_xbar_column``)
    * - Select generator
      - ``jtl_select_gen``
-     - dclk, south gates
-     - octet and unpack selects, replicated next to each crossbar group
+     - dclk, south gate 2
+     - octet and unpack selects; each bit column registers its own copy
    * - Octet crossbar
      - ``jtl_octet_xbar``
      - dclk, octet gates
@@ -436,7 +450,8 @@ cells. Synthesis builds the 128-way and 40-way choices from AOI222 and NAND deco
 which take about twice the cells for about 40% less area, so the design counts 60,291 cells at
 ``UNPACK_SOURCES`` = 40 (0.476 mm2 of cells) and 66,344 at 64. We set ``UNPACK_SOURCES`` to 40, the
 setting nearest the plan, and correct the planned size to about 60,000 cells. Nothing was padded or
-cut to reach a size.
+cut to reach a size. The bit columns added about 7,000 cells for routability (67,409 at 40), which is
+the size planned from then on.
 
 Floorplan
 ---------
@@ -489,8 +504,8 @@ enable.
    * - Frame word halves
      - 2
      - link running; L > 4 for the upper half
-   * - Select generator and unpack window
-     - 5, one per south tap
+   * - Bit columns and select generator
+     - 5, one per south tap: one column each at taps 0, 1, 3 and 4, the select generator at tap 2
      - link running
    * - Output (``gclk``)
      - 5 gap gates, one per south tap
