@@ -10,3 +10,7 @@ SIM_CELL_MODELS = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog/primitives
 SIMULATE_NETLIST = timeout $(SIM_TIME_LIMIT_S) $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --seed $(SIM_SEED) -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#0.1 $(SIM_CELL_MODELS)
 
+
+# The bench on the RTL: the same simulator in four states, with the kit's models for the clock gate cells.
+SIMULATE_RTL = timeout $(SIM_TIME_LIMIT_S) $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  --seed $(SIM_SEED) -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#0.1 $(SIM_CELL_MODELS)
