@@ -190,6 +190,22 @@ reset-sim: $(SIM_SRAM_MODEL)
 	$(SIMULATE_NETLIST) $(SIM_SRAM_MODEL) $(RESET_NETLIST) $(SIM_DIR)/reset/reset_x_tb.sv --top reset_x_tb \
 	  > $(SIM_DIR)/reset/sim.log 2>&1; $(call sim_verdict,$(SIM_DIR)/reset/sim.log,\] ERROR|unknown|known at|^RESET,RESET X)
 
+# The project's bench on the RTL, every run that design.json lists, in the four-state simulator.
+.PHONY: bench-sim
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=',1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+bench-sim: $(SIM_SRAM_MODEL)
+	@mkdir -p $(SIM_DIR)/bench
+	@rm -f $(SIM_DIR)/bench/*.log
+	status=0; for run in $(BENCH_RUNS); do \
+	  $(SIMULATE_RTL) $(SIM_SRAM_MODEL) $(BENCH_RTL) tb/$(DESIGN)_tb.sv --top $(DESIGN)_tb +test=$$run \
+	    > $(SIM_DIR)/bench/$$run.log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ] || ! grep -q '^BENCH PASS$$' $(SIM_DIR)/bench/$$run.log \
+	    || grep -q 'BENCH FAIL' $(SIM_DIR)/bench/$$run.log; then status=1; \
+	    grep -v warning $(SIM_DIR)/bench/$$run.log | tail -20; echo "$$run: exit $$code, FAIL"; \
+	  else echo "$$run: BENCH PASS"; fi; \
+	done; exit $$status
+
 # The project's bench on the netlist, from the project's root, where it finds its cases.
 latency-check: $(SIM_SRAM_MODEL)
 	@test -f $(LATENCY_NETLIST) || { echo "missing $(LATENCY_NETLIST)"; exit 1; }
