@@ -221,8 +221,9 @@ latency-check: $(SIM_SRAM_MODEL)
 	  $(foreach run,$(LATENCY_RUNS),$(SIM_DIR)/latency/$(run).log) && exit $$status
 
 # CONTINUOUS INTEGRATION
-# The lock, the bench and its mutants on the RTL, the reference model's enumeration and generated files,
-# then the flow through global placement with its equivalence proof, early sign-off and floorplan check.
+# The lock, the bench and its mutants on the RTL, the bench again in the four-state simulator, the
+# reference model's enumeration and generated files, then the flow through global placement with its
+# equivalence proof, early sign-off and floorplan check.
 .PHONY: ci model-test bench-check
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_THREADS ?= 8
@@ -233,4 +234,4 @@ model-test:
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/bench
 
-ci: model-test bench-check ci-flow equiv ci-early ci-check
+ci: model-test bench-check bench-sim ci-flow equiv ci-early ci-check
