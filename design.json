@@ -76,7 +76,9 @@
       "+test=sysref",
       "+test=resets",
       "+test=registers",
-      "+test=relink"
+      "+test=relink",
+      "+test=lanes",
+      "+test=schedule"
     ]
   },
   "spec": "doc/specification.rst",

@@ -53,6 +53,7 @@ CASES = (
     Case("l1_f16_k30", 1, 8, 1, 16, K=30, RBD=100),
     Case("l1_f2_k24", 1, 1, 1, 16, K=24, RBD=8),
     Case("l8_m8_s2_np12", 8, 8, 2, 12, K=12, RBD=4),
+    Case("l1_f36_k28", 1, 2, 9, 16, K=28),
 )
 
 MODE_CHANGES = (
