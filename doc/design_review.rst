@@ -43,21 +43,23 @@ First review
      - serious
      - Each lane is checked against its own first read (index -adv); the start-of-multiframe must
        fall strictly between consecutive first reads (residence 1 to W - 1).
-     - bench run ``skew``: at and one cycle beyond both limits in that mode
+     - bench runs ``skew`` (at and one cycle beyond both limits in that mode) and ``lanes`` (extra and
+       missed start words on every lane)
    * - DR4
      - A toggle commit: ``presetn`` alone clears the toggle and applies the default shadow; after
        ``drst_n`` alone a commit made during reset is lost.
      - serious
      - Four-phase levels, each side lowers only its own; the ``dclk`` reset state in ``pclk`` refuses
        commits and arms with ``apb_pslverr``; ``drst_n`` returns the active mode to disabled.
-     - bench run ``resets``
+     - bench run ``resets``, including a commit and an arm in flight when ``drst_n`` falls
    * - DR5
      - L = 2, M = 8, F = 8 from K = 24 (48 cycles) to K = 18 (36 cycles) at the next boundary starts
        12, 24 or 0 cycles off the transmitter's LMFC, and every later SYSREF is out of window.
      - serious
      - A change of multiframe length takes effect at an old boundary whose count since the capture
        is a multiple of the new length.
-     - bench run ``change_gap``, committed at three phases, SYSREF in window
+     - bench runs ``change_gap`` (committed at three phases, SYSREF in window) and ``schedule``
+       (changes back to back, a capture that cancels a scheduled change)
    * - DR6
      - L = 8, M = 8, F = 2 straight to L = 8, M = 16, F = 3, N' = 12: lane 0 must read the last old
        word and new word 0 in one cycle.
@@ -110,15 +112,15 @@ Second review
      - serious
      - A valid extent per lane and multiframe (two entries per lane) travels with the reads; the gate
        stays closed from the first row that is not delivered to the end of the multiframe.
-     - bench run ``relink``
+     - bench runs ``relink`` and ``lanes`` (a drop on each physical lane at every depth)
    * - DR12
      - A 32-bit count since SYSREF wraps after 54 s; then a change from 12 to 9 cycles never finds a
        boundary, and 12 to 10 changes at the wrong phase.
      - serious
      - 64-bit count; on loading a set, its remainder modulo the new length by serial division, then
        tracked by a counter.
-     - bench run ``change_gap`` for the rule; the wrap itself is out of reach of simulation and rests
-       on the count's width
+     - bench runs ``change_gap`` and ``schedule`` for the rule; the wrap itself is out of reach of
+       simulation and rests on the count's width
    * - DR13
      - ``presetn`` just before the ``dclk`` copy of a commit returns the shadow asynchronously to its
        defaults, so ``dclk`` copies a default or mixed set.

@@ -197,7 +197,9 @@ this is the lane error rule:
   bit in ERROR.LANE_SKEW. The window looks back at most one multiframe and never past the lane's
   previous first read, so a lane that was idle for a while, or a multiframe that grew at a change, is
   not flagged for old words.
-- A multiframe with two start-of-multiframe words in its window delivers no word.
+- A multiframe with two start-of-multiframe words in its window delivers no word, and the second
+  start word also ends the delivery of the lane's multiframe that is still being read, so its rows
+  stop at that point.
 - The rule cannot tell a lane that arrives 1 to W - 1 cycles too late from one that arrives W - 1 to 1
   cycles early for the next multiframe: such a lane is read one multiframe late with no error. The link
   layer's lane alignment must keep every lane within the residence window.
@@ -357,8 +359,8 @@ CONTROL
 
 STATUS
   Bit 0 DCLK_RESET, bit 1 ARMED, bit 2 CAPTURED, bit 3 PENDING (a set waits to become active), bit 4
-  SCHEDULED (its boundary has been chosen; it stays 1 after the set becomes active at B until the new
-  read schedule starts, in cycle B + RBD_new - LEAD_new - 3), bit 5 RUNNING (the active set has ENABLE
+  SCHEDULED (its boundary has been chosen; it stays 1 until the later of B and the start of the new
+  read schedule in cycle B + RBD_new - LEAD_new - 3), bit 5 RUNNING (the active set has ENABLE
   at 1).
 
 ERROR
