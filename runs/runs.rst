@@ -69,3 +69,44 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - 0.476
      - placed timing on every clock: ``gclk`` +2.588, ``fclk`` +4.149, ``pclk`` +5.910; equivalence,
        early sign-off and floorplan check pass
+   * - R6
+     - 484beeb (bit columns), in a private build
+     - global route (trial with congestion allowed)
+     - +0.886 at placement, +1.819 after the tree
+     - 0
+     - not run
+     - 106,555 tracks at 40 candidates (227,700 before)
+     - not run
+     - 0.525
+     - keep the bit columns, without fences
+   * - R7
+     - ad3e933
+     - CI stage (global placement, scan stitched)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 0.525
+     - size, structure, crossings, equivalence, RTL match and gate-level simulation pass on that netlist
+   * - R8
+     - bc5abe2
+     - RTL checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 29 of 30 and 17 of 20, coverage 100% of lines and 99.68% of branches
+   * - R9
+     - ad3e933
+     - detailed placement
+     - +0.898
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.525
+     - placed timing with the bit columns: ``gclk`` +2.750, ``fclk`` +3.809, ``pclk`` +5.867; core
+       2,988.6 x 1,496.0 um, 49.0% placed

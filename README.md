@@ -15,28 +15,30 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets and results
 
-Figures are from the runs named, recorded in [runs/](runs/runs.rst); R5 is commit 89a470c.
+Figures are from the runs named, recorded in [runs/](runs/runs.rst). R8 and R9 are of the current RTL (commits bc5abe2 and ad3e933, the same RTL); R3 and R5 of earlier RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | R5, bench `workload` |
-| Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all nine bench runs | R5, bench |
-| Setup slack after placement, slow corner, 5% OCV, 3% uncertainty | no worse than -0.63 ns on `dclk` | `dclk` +0.878, `gclk` +2.588, `fclk` +4.149, `pclk` +5.910 ns (ideal clocks) | R5 |
+| Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | R8, bench `workload` |
+| Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all eleven bench runs | R8, bench |
+| Setup slack after placement, slow corner, 5% OCV, 3% uncertainty | no worse than -0.63 ns on `dclk` | `dclk` +0.898, `gclk` +2.750, `fclk` +3.809, `pclk` +5.867 ns (ideal clocks) | R9 |
 | `dclk` and `gclk` insertion, ss | at most 3.5 ns | 3.558 ns (placement wires, earlier netlist) | R3 |
 | `dclk` and `gclk` skew, ss | at most 0.6 ns | 0.399 ns | R3 |
 | `fclk` insertion and skew, ss | at most 3.0 and 0.5 ns | 2.472 and 0.055 ns | R3 |
 | `dclk` registers behind a clock gate | at least 85% | 85.9% | R3 |
 | Regional gate enables met in both modes | every enable | not yet measured after a routed tree | none |
-| Outline | about 2:1, long edges north and south, 46% | core 2,950.4 x 1,477.0 um (2.00:1), 46% by the netlist, 49.7% placed | R5 |
-| Signal and grid layers | met1 to met4; grid met4 and met5 | signals met1 to met4 at placement; grid met1 rails, met4 and met5 straps | R5 |
+| Outline | about 2:1, long edges north and south, 46% | core 2,988.6 x 1,496.0 um (2.00:1), 46% by the netlist, 49.0% placed | R9 |
+| Signal and grid layers | met1 to met4; grid met4 and met5 | signals met1 to met4 at placement; grid met1 rails, met4 and met5 straps | R9 |
 | Static IR drop, 5 mW per SRAM | at most 2.5% per rail | not run | none |
-| Cells | about 34,000 planned | 60,291 synthesized at `UNPACK_SOURCES` = 40; plan corrected to about 60,000 | R1 |
+| Cells | about 34,000 planned | 60,291 synthesized at `UNPACK_SOURCES` = 40 (R1), 67,401 with the bit columns (R7); plan corrected | R1, R7 |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% | R8 |
+| Coverage of lines and branches | at least 90% | 100% and 99.68% | R8 |
 | Latency invariant on the routed netlist | holds | not run (no routed netlist) | none |
 
 ## Status
 
-Not signed off. No run of `signoff` has given `SIGNOFF PASS`; the last whole-flow figures are from
-commit 89a470c.
+Not signed off. No run of `signoff` has given `SIGNOFF PASS`, and no whole run has been made, because
+routing does not complete yet.
 
 Closed:
 - Specification, interface, design review (DR1 to DR16), reference model with its enumeration test
@@ -45,15 +47,18 @@ Closed:
 - Constraints for `func` and `shift`, synthesis, floorplan, scan swap and stitch (eight chains), and
   placement, with placed setup met on every clock at the slow corner; the CI stage's netlist is proved
   equal to the RTL, and `signoff run --early` passes on its DEF.
+- Mutants and coverage above their bars; size, structure, crossings, equivalence, RTL match and
+  gate-level simulation pass on the placed netlist (R7); the scan shift and four-state reset
+  simulations pass on it, and the latency check passes on the placed netlist.
 
 Open (each with its figure in `signoff/pending` or above):
-- Mutants: 22 of 30 and 13 of 20 caught, against 26 and 14; survivors get directed tests.
-- Routing: global routing overflows by about 220,000 tracks over the crossbars (R4). The read path is
-  being split into four bit columns with their own select copies, fenced across the south band.
+- Routing: global routing overflows over the crossbars, about 106,000 tracks with the read path in
+  four bit columns (R6; 227,700 before, R4). Pins by column, held select copies and more room are next.
+- Two control mutants survive that may be visible (98, 113 in R8).
 - Clock tree: `dclk` insertion 58 ps over 3.5 ns (R3).
-- Coverage, gate-level simulation, crossings, routed timing, power, IR drop, DRC and LVS have not run.
-- Scan shift simulation, the four-state reset simulation and the latency check on the routed netlist
-  are not written yet.
+- Routed timing, power, IR drop, DRC and LVS have not run; coverage is not in CI yet (it joins at the
+  RTL freeze, which has not been declared).
+- The latency check has run only on the placed netlist, not on a routed one.
 
 ## Building and testing
 
