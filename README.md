@@ -7,7 +7,7 @@ sample slots of 16 bits onto a gapped clock. A 160-bit pass-through bus with thr
 crosses the block on its own clock, and APB holds the mode registers. The design is one flat level,
 `kilgore_jtl`, at about 60,000 cells and eight SRAM macros, with an 80 MHz link clock.
 
-![Placed layout, run R5](runs/layout_placed.png)
+![Placed layout, run R9](runs/layout_placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
