@@ -25,7 +25,7 @@ ROWS = 2
 COLUMN_GAP = 80.0
 NORTH_BAND = 110.0
 MID_CHANNEL = 200.0
-SOUTH_BAND_MIN = 300.0
+SOUTH_BAND_MIN = 531.0    # room for the crossbar columns, 46% utilization leaves about 380 um
 END_MIN = 350.0
 HALO = 10.0               # keep-out ring around each SRAM, rows are cut inside it
 MOUTH = 20.0              # soft blockage reach beyond each end of a vertical channel
@@ -33,6 +33,14 @@ SOUTH_TAPS = 5
 SAMPLE_SPAN = 2000.0
 STAGE_W = 120.0           # pass-through stage regions, each about four times the area of its 161 flops
 STAGE_H = 160.0
+
+# READ PATH
+BIT_COLUMNS = 4
+COLUMN_MARGIN = 20.0      # from the core's west and east edges
+SELECT_W = 360.0          # select generator between columns 1 and 2
+SAMPLE_STRIP = 30.0       # along the pins, for the sample registers
+OUTER_PINS = 250.0        # of the sample span, for each outer column's 96 pins
+LANE_STRIP = 40.0         # under the south SRAMs, for the read logic of lanes 4 to 7
 
 MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
@@ -169,6 +177,49 @@ def main():
                "box": [grid(x), grid(mid_y - STAGE_H / 2), grid(x + STAGE_W), grid(mid_y + STAGE_H / 2)]}
               for index, x in enumerate(stage_x)]
 
+    # BIT COLUMNS AND SELECT GENERATOR
+    # Four columns side by side across the south band, column 0 to the west, with the select generator
+    # between the inner two. The outer columns also take the margins beside the south SRAM row, and the
+    # band is shared so that every column has the same area.
+    read_y0 = grid(core[1] + SAMPLE_STRIP)
+    read_y1 = grid(bands["south"][1] - HALO - LANE_STRIP)
+    read_h = read_y1 - read_y0
+    band_w = width - 2 * COLUMN_MARGIN - SELECT_W
+    top = grid(bands["mid"][0] - HALO)
+    margin_boxes = [[grid(core[0] + COLUMN_MARGIN), read_y1, grid(field[0] - HALO - 10.0), top],
+                    [grid(field[2] + HALO + 10.0), read_y1, grid(core[2] - COLUMN_MARGIN), top]]
+    margin_area = (margin_boxes[0][2] - margin_boxes[0][0]) * (margin_boxes[0][3] - margin_boxes[0][1])
+    outer_w = ((band_w * read_h + 2 * margin_area) / BIT_COLUMNS - margin_area) / read_h
+    inner_w = (band_w - 2 * outer_w) / 2
+    column_widths = [outer_w, inner_w, inner_w, outer_w]
+    columns = []
+    x0 = core[0] + COLUMN_MARGIN
+    for column, column_w in enumerate(column_widths):
+        if column == BIT_COLUMNS // 2:
+            select = [grid(x0), read_y0, grid(x0 + SELECT_W), read_y1]
+            x0 += SELECT_W
+        boxes = [[grid(x0), read_y0, grid(x0 + column_w), read_y1]]
+        if column in (0, BIT_COLUMNS - 1):
+            boxes.append(margin_boxes[0 if column == 0 else 1])
+        columns.append({"column": column, "boxes": boxes})
+        x0 += column_w
+
+    # CONTROL
+    # The multiframe timer, the crossings and the register file stand in the east margin from the mid
+    # channel up, beside the last pass-through stage, because column 3 takes the margin below them and
+    # the mid channel has no room across for them next to the pass-through bus.
+    control = [grid(stages[-1]["box"][2] + 10.0), grid(bands["mid"][0]), grid(core[2] - COLUMN_MARGIN),
+               grid(bands["north"][0])]
+
+    # SAMPLE PINS BY COLUMN
+    # The outer columns lie beyond the ends of the span, so their pins take its ends and the inner columns'
+    # pins the rest, each up to the centre.
+    span_x0 = centre_x - SAMPLE_SPAN / 2
+    cuts = [span_x0, span_x0 + OUTER_PINS, centre_x, span_x0 + SAMPLE_SPAN - OUTER_PINS, span_x0 + SAMPLE_SPAN]
+    for column in columns:
+        index = column["column"]
+        column["pins"] = [grid(cuts[index]), grid(cuts[index + 1])]
+
     core_box = (core[2] - core[0]) * (core[3] - core[1])
     plan = {
         "die": [grid(v) for v in die],
@@ -180,6 +231,9 @@ def main():
         "channels": channels,
         "taps": taps,
         "stages": stages,
+        "columns": columns,
+        "select": select,
+        "control": control,
         "sample_span": SAMPLE_SPAN,
         "utilization_target": UTILIZATION,
         "cell_area": round(cell_area, 1),

@@ -61,10 +61,24 @@ foreach slot [dict get $::floorplan slots] {
 }
 place_along north {drst_n dclk sysref} [expr {$centre_x - 10.0}] [expr {$centre_x + 10.0}]
 
-# SOUTH: SAMPLES IN SLOT ORDER OVER THE MIDDLE OF THE EDGE
-set span [dict get $::floorplan sample_span]
-set names [concat smp_gclk_en smp_fstart [bus_bits "smp_data\[*\]"]]
-place_along south $names [expr {$centre_x - $span / 2.0}] [expr {$centre_x + $span / 2.0}]
+# SOUTH: SAMPLES BY BIT COLUMN OVER THE MIDDLE OF THE EDGE
+# Bit k of every nibble comes from bit column k, so each column's bits sit together in slot order at the
+# part of the span nearest to it, and no sample bit runs along the edge past the other columns.
+set samples [bus_bits "smp_data\[*\]"]
+set columns [dict get $::floorplan columns]
+foreach column $columns {
+  set index [dict get $column column]
+  set names [lmap name $samples {
+    regexp {\[(\d+)\]$} $name -> bit
+    expr {$bit % [llength $columns] == $index ? $name : [continue]}
+  }]
+  if {$index == 0} {
+    set names [concat smp_gclk_en smp_fstart $names]
+  }
+  lassign [dict get $column pins] x0 x1
+  set pitch [expr {($x1 - $x0) / [llength $names]}]
+  place_along south $names [expr {$x0 + $pitch / 2.0}] [expr {$x1 - $pitch / 2.0}]
+}
 
 # WEST: PASS-THROUGH INPUTS AND FCLK AT MID-CHANNEL HEIGHT, SCAN BELOW
 set pass_in [bus_bits "pt_in_data\[*\]"]

@@ -220,20 +220,31 @@ foreach {lane x} $lane_pins {
 }
 verdict lane_pins [expr {[llength $lane_pins] > 0 && $strays == 0}] \
   "[expr {[llength $lane_pins] / 2 - $strays}] of [expr {[llength $lane_pins] / 2}] lane pins above their SRAM column"
+
+# Sample bit b comes from bit column b % 4, so the pins are grouped by column and not in slot order: a
+# column's 96 bits then stay near it instead of running along the whole edge. Each group keeps slot order
+# inside the part of the span that the plan gives it, and the span stays in the middle of the edge.
 set centre [um [expr {([$core xMin] + [$core xMax]) / 2}]]
 set span [dict get $::floorplan sample_span]
-set ordered [lsort -integer -index 0 $sample_pins]
-set in_order 1
-set previous -1e9
-foreach pin $ordered {
-  lassign $pin bit x
-  if {$x <= $previous || abs($x - $centre) > $span / 2 + 1} {
-    set in_order 0
-  }
-  set previous $x
+set groups {}
+foreach column [dict get $::floorplan columns] {
+  dict set groups [dict get $column column] [dict get $column pins]
 }
-verdict sample_pins [expr {[llength $ordered] > 0 && $in_order}] \
-  "[llength $ordered] smp_data pins in slot order within the middle $span um"
+set strays {}
+set previous {}
+foreach pin [lsort -integer -index 0 $sample_pins] {
+  lassign $pin bit x
+  set group [expr {$bit % [dict size $groups]}]
+  lassign [dict get $groups $group] x0 x1
+  if {$x < $x0 || $x > $x1 || abs($x - $centre) > $span / 2 + 1 || \
+      ([dict exists $previous $group] && $x <= [dict get $previous $group])} {
+    lappend strays "smp_data\[$bit\] at [format %.1f $x]"
+  }
+  dict set previous $group $x
+}
+verdict sample_pins [expr {[llength $sample_pins] > 0 && [llength $strays] == 0}] \
+  "[llength $sample_pins] smp_data pins by bit column within the middle $span um, [llength $strays] out of\
+  their column's place or slot order [lrange $strays 0 3]"
 
 # SCAN CHAINS
 proc ::driver_of {net} {
