@@ -456,24 +456,35 @@ the size planned from then on.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist at 46% utilization, counting standard cells and macros
-over the core, as a rectangle of about 2:1 with its long edges north and south. North to south:
+The core is a rectangle with its long edges north and south, sized from the synthesized netlist. The
+target is 46% utilization, counting standard cells and macros over the core. At that size the two
+crossbars did not route on met1 to met4 (runs R4 and R6), so the south band was raised until global
+routing had no crowded edge, and the core now stands at 41.6% by the netlist (44.8% placed) and
+1.81:1 (run R10). North to south:
 
-- North band: lane pins and lane input registers above their SRAM column, the SYSREF register at the
-  centre.
+- North band (about 115 um): lane pins and lane input registers above their SRAM column, the SYSREF
+  register at the centre.
 - North row of four SRAMs, mirrored so that writes enter from the north and reads leave south.
 - Mid channel of at least 200 um: the pass-through bus and its middle stage, read registers of lanes 0
   to 3, write wires of lanes 4 to 7.
 - South row of four SRAMs, mirrored the same way.
-- South band: read registers of lanes 4 to 7, staging, both crossbars, the select generator, the gap
-  gates and the output registers along the middle 2,000 um of the south edge in slot order.
+- South band (about 538 um): read registers of lanes 4 to 7, staging, the four bit columns side by
+  side with the select generator between columns 1 and 2, the gap gates, and the output registers at
+  the sample pins. The outer two columns also take the west and east margins beside the south SRAM
+  row, and every column gets the same area.
 - West margin: the first pass-through stage and the scan pins. East margin: the last pass-through
-  stage, APB and the ``pclk`` logic.
+  stage, APB, and from the mid channel up the multiframe timer, the crossings and the register file.
 
-Columns are about 80 um apart and the SRAM field is centred. Soft blockages keep logic out of the
-channel mouths between SRAMs. The floorplan, pin and macro placement are scripts that find the SRAMs,
-stages and port groups by name; the flow's documentation is in the flow scripts and in the run
-records.
+The sample pins lie along the middle 2,000 um of the south edge, grouped by bit column (column *k*
+holds bit *k* of every output nibble) and in slot order within each group. The outer columns take
+250 um at the ends of the span. With pins in plain slot order, each outer column's 96 output bits ran
+along the whole span under the inner columns.
+
+Columns of SRAMs are about 80 um apart and the SRAM field is centred. Soft blockages keep logic out of
+the channel mouths between SRAMs. Placement regions hold each bit column's registers, its share of the
+lane read and staging registers, the select generator and the control units, with the gates that
+only one of them drives; they are lifted after global placement. The floorplan, pin and macro
+placement are scripts that find the SRAMs, stages, registers and port groups by name.
 
 Clock trunk
 -----------
