@@ -129,7 +129,7 @@ cts: place
 route: cts
 	$(LAYOUT) route
 final: route
-	$(LAYOUT) finish
+	$(LAYOUT) finish gds
 
 # CLOCK REPORT
 # Insertion and skew by region at both corners against the clock targets; CLOCK_DEF names another layout,
