@@ -235,3 +235,17 @@ bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/bench
 
 ci: model-test bench-check bench-sim ci-flow equiv ci-early ci-check
+
+# SIGN-OFF
+# From a clean checkout: the layout to GDS, the whole sign-off run, then the project's own scripts on
+# the same layout. Every step runs even after a failure, and the target fails if any step did.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) check || status=1; \
+	$(MAKE) latency-check || status=1; \
+	exit $$status
