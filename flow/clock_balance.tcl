@@ -147,7 +147,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       unset_dont_touch $object
     }
     set buffer [insert_buffer -buffer_cell $choice -load_pins [get_pins $pin] \
-      -buffer_name clock_delay_$padded -net_name clock_delay_$padded \
+      -buffer_name clock_delay_$padded -net_name clock_delay_net_$padded \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     foreach object $held {
       set_dont_touch $object

@@ -32,11 +32,12 @@ proc ::trunk_cell {name master input x y} {
   if {$input ne {}} {
     [$inst findITerm A] connect $input
   }
-  set net [odb::dbNet_create $block $name]
+  # A net may not share its cell's name, or the written netlist declares the name twice.
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   lappend ::clock_trunk_cells $name
-  lappend ::clock_trunk_nets $name
+  lappend ::clock_trunk_nets ${name}_clk
   return $net
 }
 
@@ -144,7 +145,7 @@ dict for {tap iterms} $ungated {
     $iterm connect $net
   }
   dict lappend tap_loads $tap [[$block findInst clock_free_dclk_$tap] findITerm A]
-  lappend roots clock_free_dclk_$tap
+  lappend roots [$net getName]
 }
 
 # The branch buffers stand at the start of their wires, so that every leg from the hub is one stage.
