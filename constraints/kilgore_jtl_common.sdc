@@ -68,12 +68,14 @@ set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
 # Each reset is asserted asynchronously and released through its own synchronizer, so its port has no clock.
-# The bound keeps the assertion within one period of its domain, and removal is left to the synchronizer.
-set_max_delay -ignore_clock_latency 12.5 -from [get_ports drst_n]
+# The bound keeps the assertion within one period of its domain in the mode at hand, and removal is left to
+# the synchronizer. In shift the synchronizers pass their ports, so the port reaches every flop's reset
+# directly, within one 40 ns shift period.
+set_max_delay -ignore_clock_latency [get_property [get_clocks dclk] period] -from [get_ports drst_n]
 set_false_path -hold -from [get_ports drst_n]
-set_max_delay -ignore_clock_latency 11.111 -from [get_ports frst_n]
+set_max_delay -ignore_clock_latency [get_property [get_clocks fclk] period] -from [get_ports frst_n]
 set_false_path -hold -from [get_ports frst_n]
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
+set_max_delay -ignore_clock_latency [get_property [get_clocks pclk] period] -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # PCLK AND DCLK CROSSINGS

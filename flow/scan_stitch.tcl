@@ -7,9 +7,9 @@ array unset ::clock_memo
 set row_bin 30.0
 set lockup_master sky130_fd_sc_hd__dlxtn_1
 set leaf_buffer sky130_fd_sc_hd__buf_4
-set branch_buffer sky130_fd_sc_hd__buf_8
+set branch_buffer sky130_fd_sc_hd__buf_16
 set leaf_fanout 40
-set branch_fanout 16
+set branch_fanout 8
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -276,8 +276,10 @@ dict for {number chain} $chains {
 close $listing
 
 # SCAN ENABLE TREE
-# Leaf buffers serve groups of nearby flops, branch buffers serve groups of leaves, and the port drives the
-# branches. Groups come from halving the set across its longer side.
+# Leaf buffers serve groups of nearby flops, branch buffers groups of leaves, trunk buffers groups of
+# branches, and the port drives the trunks. Groups come from halving the set across its longer side. The
+# tree is built here because scan_en is held by case analysis in both modes' SDC of the flow, so the
+# flow's repair leaves its slew alone; groups of eight keep each branch's wire short.
 proc ::split_groups {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -320,10 +322,11 @@ proc ::buffer_level {items master limit level} {
 set items [lmap iterm $scan_enables { list {*}[inst_centre [$iterm getInst]] $iterm }]
 set leaves [buffer_level $items $leaf_buffer $leaf_fanout 0]
 set branches [buffer_level $leaves $branch_buffer $branch_fanout 1]
+set trunks [buffer_level $branches $branch_buffer $branch_fanout 2]
 set root [port_net scan_en]
-foreach branch $branches {
-  [lindex $branch 2] connect $root
+foreach trunk $trunks {
+  [lindex $trunk 2] connect $root
 }
 global_connect
-puts "scan: [dict size $chains] chains, [llength $scan_enables] flops, [llength $leaves] leaf and\
-  [llength $branches] branch buffers on scan_en"
+puts "scan: [dict size $chains] chains, [llength $scan_enables] flops, [llength $leaves] leaf,\
+  [llength $branches] branch and [llength $trunks] trunk buffers on scan_en"
