@@ -123,13 +123,6 @@ foreach inst [$block getInsts] {
 
 # Serpentine through rows of the given height, north to south. Falling-edge flops lead, so that each one
 # passes its bit to a rising-edge flop.
-proc ::good_end {inst port} {
-  if {[first_stage $inst $port]} {
-    return 0
-  }
-  return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
-}
-
 proc ::serpentine {flops row_bin} {
   set keyed {}
   foreach flop $flops {
@@ -178,17 +171,16 @@ dict for {port numbers} $chain_plan {
     }
     set list [lmap flop $members { lindex $flop 0 }]
     set gated_list [lmap flop $tail { lindex $flop 0 }]
-    # The chain must not end on the first stage of a synchronizer, and ends on a flop with a reset so
-    # that scan_out is known in functional operation.
+    # The chain must not end on the first stage of a synchronizer.
     set last [expr {[llength $gated_list] ? [lindex $gated_list end] : [lindex $list end]}]
-    if {![good_end $last $port]} {
+    if {[first_stage $last $port]} {
       if {[llength $gated_list]} {
         set work $gated_list
       } else {
         set work $list
       }
       for {set i [expr {[llength $work] - 2}]} {$i >= 0} {incr i -1} {
-        if {[good_end [lindex $work $i] $port]} {
+        if {![first_stage [lindex $work $i] $port]} {
           set work [concat [lreplace $work $i $i] [list [lindex $work $i]]]
           break
         }
@@ -265,7 +257,16 @@ dict for {number chain} $chains {
       odb::dbNet_destroy $old
     }
   }
-  $out connect $previous
+  # The output passes an AND with scan_en, so that it reads 0 in functional operation whatever the
+  # last flop holds; many chains end on data flops without a reset.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1] "scan_out_gate_$number"]
+  $gate setLocation {*}[[lindex [concat $members $gated] end] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [port_net scan_en]
+  set gated_out [new_net "scan_out_gated_$number"]
+  [$gate findITerm X] connect $gated_out
+  $out connect $gated_out
 
   set names [lmap inst [concat $members $gated] { $inst getName }]
   puts $listing "chain $number [dict get $chain port] [llength $members] [llength $gated]"

@@ -292,7 +292,8 @@ proc ::scan_loads {net} {
       lappend found [list flop $inst]
     } elseif {$pin eq "D" && [string match *__dlxtn_* [[$inst getMaster] getName]]} {
       lappend found [list latch $inst]
-    } elseif {$pin eq "A" && [is_buffer $inst]} {
+    } elseif {$pin eq "A" && ([is_buffer $inst] || [string match scan_out_gate_* [$inst getName]])} {
+      # the AND with scan_en in front of each scan output passes the chain in shift
       set out [[$inst findITerm X] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[scan_loads $out]
