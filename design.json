@@ -78,7 +78,8 @@
       "+test=registers",
       "+test=relink",
       "+test=lanes",
-      "+test=schedule"
+      "+test=schedule",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",
