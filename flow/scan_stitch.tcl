@@ -295,6 +295,17 @@ proc ::split_groups {items limit} {
     [split_groups [lrange $sorted $half end] $limit]
 }
 
+proc ::snapped_to_core {x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - 20 * [$site getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$site getHeight]))}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
+  list $x $y
+}
+
 proc ::buffer_level {items master limit level} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -324,10 +335,25 @@ set items [lmap iterm $scan_enables { list {*}[inst_centre [$iterm getInst]] $it
 set leaves [buffer_level $items $leaf_buffer $leaf_fanout 0]
 set branches [buffer_level $leaves $branch_buffer $branch_fanout 1]
 set trunks [buffer_level $branches $branch_buffer $branch_fanout 2]
-set root [port_net scan_en]
+
+# The port drives one buffer beside its pin, which drives the trunks and the scan output gates across the
+# die; the port's own driver could not hold the slew limit over that wire.
+set port_bterm [$block findBTerm scan_en]
+set pin_box [[lindex [$port_bterm getBPins] 0] getBBox]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] "scan_en_buffer_root"]
+$root_buffer setLocation {*}[snapped_to_core [$pin_box xMin] [$pin_box yMin]]
+$root_buffer setPlacementStatus PLACED
+set port_side [port_net scan_en]
+set root [new_net "scan_en_root"]
+foreach iterm [$port_side getITerms] {
+  $iterm disconnect
+  $iterm connect $root
+}
+[$root_buffer findITerm A] connect $port_side
+[$root_buffer findITerm X] connect $root
 foreach trunk $trunks {
   [lindex $trunk 2] connect $root
 }
 global_connect
 puts "scan: [dict size $chains] chains, [llength $scan_enables] flops, [llength $leaves] leaf,\
-  [llength $branches] branch and [llength $trunks] trunk buffers on scan_en"
+  [llength $branches] branch and [llength $trunks] trunk buffers and a root buffer on scan_en"
