@@ -462,5 +462,5 @@ Test ports
 
 In functional operation ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at 1 every clock gate
 is open, every reset synchronizer passes its port, and both SRAM ports are deselected. The scan chains
-run from ``scan_in[c]`` to ``scan_out[c]`` while ``scan_en`` is 1; before the chains are stitched,
-``scan_out`` is 0.
+run from ``scan_in[c]`` to ``scan_out[c]`` while ``scan_en`` is 1, and ``scan_out`` is 0 while
+``scan_en`` is 0 (in the RTL, before the chains are stitched, it is always 0).
