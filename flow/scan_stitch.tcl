@@ -196,6 +196,17 @@ dict for {port numbers} $chain_plan {
 }
 
 # STITCH
+proc ::snapped_to_core {x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - 20 * [$site getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$site getHeight]))}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
+  list $x $y
+}
+
 proc ::port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -258,15 +269,24 @@ dict for {number chain} $chains {
     }
   }
   # The output passes an AND with scan_en, so that it reads 0 in functional operation whatever the
-  # last flop holds; many chains end on data flops without a reset.
+  # last flop holds; many chains end on data flops without a reset. The gate and a port buffer stand
+  # beside the pin, next to the scan_en root buffer, and the chain's last wire runs to them.
+  set pin_box [[lindex [$out getBPins] 0] getBBox]
+  set place [snapped_to_core [$pin_box xMin] [$pin_box yMin]]
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1] "scan_out_gate_$number"]
-  $gate setLocation {*}[[lindex [concat $members $gated] end] getLocation]
+  $gate setLocation {*}$place
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect [port_net scan_en]
   set gated_out [new_net "scan_out_gated_$number"]
   [$gate findITerm X] connect $gated_out
-  $out connect $gated_out
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] "scan_out_buffer_$number"]
+  $port_buffer setLocation {*}$place
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm A] connect $gated_out
+  set buffered_out [new_net "scan_out_buffered_$number"]
+  [$port_buffer findITerm X] connect $buffered_out
+  $out connect $buffered_out
 
   set names [lmap inst [concat $members $gated] { $inst getName }]
   puts $listing "chain $number [dict get $chain port] [llength $members] [llength $gated]"
@@ -293,17 +313,6 @@ proc ::split_groups {items limit} {
   set half [expr {[llength $sorted] / 2}]
   concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
     [split_groups [lrange $sorted $half end] $limit]
-}
-
-proc ::snapped_to_core {x y} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set site [[lindex [$block getRows] 0] getSite]
-  set x [expr {max([$core xMin], min($x, [$core xMax] - 20 * [$site getWidth]))}]
-  set y [expr {max([$core yMin], min($y, [$core yMax] - [$site getHeight]))}]
-  set x [expr {[$core xMin] + (($x - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
-  set y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
-  list $x $y
 }
 
 proc ::buffer_level {items master limit level} {
