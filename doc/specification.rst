@@ -543,8 +543,8 @@ pins on the west and east edges. Static IR drop must stay within 2.5% of the sup
 Eight scan chains are built: six on ``dclk`` (the ``gclk`` registers at the end of one, behind a
 lockup latch), one on ``fclk`` and one on ``pclk``. Flops are swapped to scan flops after the
 floorplan and stitched by location after global placement. No chain ends on a synchronizer's first
-stage. Each scan output passes an AND with ``scan_en``, so it reads 0 in functional operation, since
-many chains end on data flops without a reset. ``scan_en`` reaches the 6,421 scan enables through a
+stage. Each scan output passes an AND with ``scan_en`` and a port buffer, both beside its pin, so it
+reads 0 in functional operation, since many chains end on data flops without a reset. ``scan_en`` reaches the 6,421 scan enables through a
 root buffer beside its pin and three levels of buffers in groups of eight and forty; the flow's
 repair leaves it alone, because case analysis holds it in both modes.
 

@@ -110,3 +110,34 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - 0.525
      - placed timing with the bit columns: ``gclk`` +2.750, ``fclk`` +3.809, ``pclk`` +5.867; core
        2,988.6 x 1,496.0 um, 49.0% placed
+   * - R10
+     - 4351371 floorplan, d72c4e0 flow
+     - GDS
+     - +1.152 (flow's own extraction)
+     - 0
+     - +0.062
+     - 2,970 tracks at global route, none left after detailed routing
+     - 0
+     - 0.525
+     - the floorplan for routing works; core 41.6% by the netlist; insertion 4.035 ns
+   * - R11a
+     - f950906
+     - GDS and a whole sign-off run
+     - pass (slack 45 of 46: recovery in shift missed before the reset bounds followed the mode)
+     - 0
+     - pass
+     - none left
+     - 0 (router); sign-off DRC not finished
+     - 0.525
+     - everything passes but slew on the scan_en tree; IR drop 0.57%; LVS passes
+   * - R11b
+     - fc118cf
+     - GDS and a whole sign-off run with ``--record``
+     - pass (45 of 45); flow report +1.139
+     - 0
+     - +0.101 (flow report, ff)
+     - none left
+     - 0 (router)
+     - 0.525
+     - every check passes but electrical (scan_en root slew, two unbuffered scan outputs); insertion
+       3.877 ns
