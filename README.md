@@ -7,7 +7,7 @@ sample slots of 16 bits onto a gapped clock. A 160-bit pass-through bus with thr
 crosses the block on its own clock, and APB holds the mode registers. The design is one flat level,
 `kilgore_jtl`, at about 60,000 cells and eight SRAM macros, with an 80 MHz link clock.
 
-![Placed layout, run R9](runs/layout_placed.png)
+![Routed layout, run R10](runs/layout_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -15,50 +15,51 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets and results
 
-Figures are from the runs named, recorded in [runs/](runs/runs.rst). R8 and R9 are of the current RTL (commits bc5abe2 and ad3e933, the same RTL); R3 and R5 of earlier RTL.
+Figures are from the runs named, recorded in [runs/](runs/runs.rst). R11b is a whole `signoff` run on
+the routed layout of commit fc118cf; R8 and R11b use the current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | R8, bench `workload` |
-| Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all eleven bench runs | R8, bench |
-| Setup slack after placement, slow corner, 5% OCV, 3% uncertainty | no worse than -0.63 ns on `dclk` | `dclk` +0.898, `gclk` +2.750, `fclk` +3.809, `pclk` +5.867 ns (ideal clocks) | R9 |
-| `dclk` and `gclk` insertion, ss | at most 3.5 ns | 3.558 ns (placement wires, earlier netlist) | R3 |
-| `dclk` and `gclk` skew, ss | at most 0.6 ns | 0.399 ns | R3 |
-| `fclk` insertion and skew, ss | at most 3.0 and 0.5 ns | 2.472 and 0.055 ns | R3 |
-| `dclk` registers behind a clock gate | at least 85% | 85.9% | R3 |
-| Regional gate enables met in both modes | every enable | not yet measured after a routed tree | none |
-| Outline | about 2:1, long edges north and south, 46% | core 2,988.6 x 1,496.0 um (2.00:1), 46% by the netlist, 49.0% placed | R9 |
-| Signal and grid layers | met1 to met4; grid met4 and met5 | signals met1 to met4 at placement; grid met1 rails, met4 and met5 straps | R9 |
-| Static IR drop, 5 mW per SRAM | at most 2.5% per rail | not run | none |
-| Cells | about 34,000 planned | 60,291 synthesized at `UNPACK_SOURCES` = 40 (R1), 67,401 with the bit columns (R7); plan corrected | R1, R7 |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% | R8 |
-| Coverage of lines and branches | at least 90% | 100% and 99.68% | R8 |
-| Latency invariant on the routed netlist | holds | not run (no routed netlist) | none |
+| Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | R11b, bench `workload` |
+| Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all twelve bench runs, and on the routed netlist | R11b |
+| Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items pass; flow report `dclk` +1.139 ns setup (ss), +0.101 ns hold (ff) | R11b |
+| `dclk` and `gclk` insertion, ss | at most 3.5 ns | 3.877 ns: missed | R11b, clock report |
+| `dclk` and `gclk` skew, ss | at most 0.6 ns | 0.591 ns | R11b, clock report |
+| `fclk` insertion and skew, ss | at most 3.0 and 0.5 ns | 1.735 and 0.107 ns | R11b, clock report |
+| `dclk` registers behind a clock gate | at least 85% | 88.7% | R11b, clock report |
+| Regional gate enables met in both modes | every enable | gating checks pass within `slack` (45 of 45) | R11b |
+| Outline | about 2:1, long edges north and south, 46% | core 2,988.6 x 1,651.0 um (1.81:1); 41.6% by the netlist, 44.9% placed: missed | R10, R11b |
+| Signal and grid layers | met1 to met4; grid met4 and met5 | as required; routing check passes | R11b |
+| Static IR drop, 5 mW per SRAM | at most 2.5% per rail | 0.57% VDD, about 0.56% VSS | R11a |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 20 pins on the `scan_en` root net over 1.5 ns, 2 scan outputs without a buffer: missed; fixed in the flow since, not yet re-run whole | R11b |
+| DRC and LVS | no violation | DRC passes (R11a); LVS passes (R11a, R11b) | R11a, R11b |
+| Cells | about 34,000 planned | 67,401 synthesized with the bit columns at `UNPACK_SOURCES` = 40; plan corrected | R1, R7 |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% | R8, R11b |
+| Coverage of lines and branches | at least 90% | 100% and 99.68% | R8, R11b |
 
 ## Status
 
-Not signed off. No run of `signoff` has given `SIGNOFF PASS`, and no whole run has been made, because
-routing does not complete yet.
+Not signed off: no `signoff` run has given `SIGNOFF PASS`.
 
 Closed:
-- Specification, interface, design review (DR1 to DR16), reference model with its enumeration test
-  (9,180 legal modes), RTL of every unit at full size, and the self-checking bench, whose nine runs pass
-  in Verilator under `signoff` and in Poppy.
-- Constraints for `func` and `shift`, synthesis, floorplan, scan swap and stitch (eight chains), and
-  placement, with placed setup met on every clock at the slow corner; the CI stage's netlist is proved
-  equal to the RTL, and `signoff run --early` passes on its DEF.
-- Mutants and coverage above their bars; size, structure, crossings, equivalence, RTL match and
-  gate-level simulation pass on the placed netlist (R7); the scan shift and four-state reset
-  simulations pass on it, and the latency check passes on the placed netlist.
+- Specification, interface, design review, the reference model with its enumeration test (9,180 legal
+  modes), RTL of every unit at full size, and the self-checking bench (twelve runs), passing in
+  Verilator under `signoff` and in the four-state simulator (`make bench-sim`).
+- Constraints for `func` and `shift`; synthesis; floorplan; scan swap and stitch (eight chains);
+  placement, clock trunk and tree, routing with no router violation and no antenna violation, GDS.
+- In the whole runs R11a and R11b every check passes but `electrical`: timing, crossings, equivalence,
+  gate-level simulation, power, IR drop, DRC and LVS pass. The scan shift, four-state reset and routed
+  latency scripts pass.
 
-Open (each with its figure in `signoff/pending` or above):
-- Routing: global routing overflows over the crossbars, about 106,000 tracks with the read path in
-  four bit columns (R6; 227,700 before, R4). Pins by column, held select copies and more room are next.
-- Two control mutants survive that may be visible (98, 113 in R8).
-- Clock tree: `dclk` insertion 58 ps over 3.5 ns (R3).
-- Routed timing, power, IR drop, DRC and LVS have not run; coverage is not in CI yet (it joins at the
-  RTL freeze, which has not been declared).
-- The latency check has run only on the placed netlist, not on a routed one.
+Open (each in `signoff/pending` or above, with its figure):
+- `dclk` and `gclk` insertion 3.877 ns against 3.5 (the bit-column regions spread the lane gates'
+  loads over the taller south band).
+- Utilization 41.6% against the 46% target: the south band had to grow for the crossbars to route on
+  met1 to met4 (runs R4, R6, R10).
+- Slew on the `scan_en` root and two unbuffered scan outputs (R11b); the fix is in the flow and
+  passes the CI stage, but no whole run has been made on it.
+- Two control mutants survive (98, 113), one most likely equivalent; the RTL freeze has not been
+  declared, so coverage is not yet part of CI.
 
 ## Building and testing
 
@@ -81,7 +82,10 @@ placement, scan stitch) with its guards, the equivalence proof of that netlist a
 |---|---|
 | `make synth` | synthesis and the cell count by module |
 | `make floorplan place check` | floorplan, detailed placement, floorplan and scan check |
-| `make cts route final` | clock trunk and tree, routing, final layout (routing does not complete yet) |
+| `make cts route final` | clock trunk and tree, routing, final layout and GDS |
+| `make signoff` | the layout to GDS, the whole sign-off run, then the project's own scripts |
+| `make scan-sim reset-sim latency-check` | scan shift, four-state reset and routed latency simulations |
+| `make bench-sim` | the bench on the RTL in the four-state simulator |
 | `make clock-report` | insertion and skew by region at both corners, and the gated share |
 | `make picture` | PNGs of a placed layout |
 | `make model-test` | the reference model's tests |
