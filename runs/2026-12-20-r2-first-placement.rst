@@ -49,7 +49,7 @@ by location after global placement. Command: ``make synth floorplan place check`
      - +0.743
 
 The worst ``dclk`` path ran from the read-schedule select in ``u_lmfc`` through an eight-bit ripple
-adder to a lane's first-read flag. Placed timing is within the issue's bound (-0.63 ns on ``dclk``)
+adder to a lane's first-read flag. Placed timing is within about 5% of the period on every clock (no worse than -0.63 ns on ``dclk``)
 on every clock. Two placements of the same netlist gave byte-identical DEFs.
 
 The floorplan and scan check (15 items) passed. It was seen to fail on a copy of the DEF with one
