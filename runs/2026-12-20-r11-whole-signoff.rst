@@ -26,8 +26,8 @@ both named ``clock_free_dclk_mid_1``. That is fixed from R11a on.
    * - slack
      - 45 of 45 pass, setup and hold in ``func`` and ``shift`` at every corner
    * - power, ir
-     - pass; static drop 0.57% on VDD (10.2 mV) and about 0.56% on VSS (10.1 mV) with 5 mW per SRAM,
-       fed at the met5 pins on the west and east edges (R11a)
+     - pass; 185.2 mW on the workload (63.3 mW of it the SRAMs); static drop 0.57% (10.3 mV) per rail
+       with 5 mW per SRAM, fed at the met5 pins on the west and east edges
    * - lvs
      - pass in both runs, the SRAMs compared as the kit's black boxes
    * - goals
@@ -37,7 +37,8 @@ both named ``clock_free_dclk_mid_1``. That is fixed from R11a on.
        ``scan_out_gate_3/B``), and ``scan_out[0]`` and ``[1]`` driven by a gate without a buffer. In
        R11a the limit was missed by 6 pins (1.84 ns) on the same tree's root.
    * - drc
-     - pass (R11a): the KLayout deck finds nothing (2,750 s); density not checked, SRAMs as the kit's black boxes
+     - pass in both runs: the KLayout deck finds nothing (2,669 s in R11b); density not checked, SRAMs
+       as the kit's black boxes
 
 Cause of the electrical misses: the scan output gates stood at the chain ends across the die, so
 the root buffer's wire reached every corner, and the two west chains' gates drove their pins
@@ -65,3 +66,14 @@ The project's own scripts on the R11b layout:
 
 Flow's own final report on R11b, worst slack in ns: ``dclk`` setup +1.139 (ss), hold +0.101 (ff);
 ``gclk`` +2.145 and +0.077.
+
+Verdict of R11b::
+
+  SIGNOFF FAIL kilgore_jtl (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Main figures of R11b, which ``--record`` wrote to ``runs/signoff.csv``: setup slack +1.075 ns and hold
+slack +0.066 ns (worst over modes and corners), clock latency 3.851 ns and skew 0.644 ns as the sign-off
+measures them, 67,401 synthesized cells, core 4.934 mm2 at 45.75% utilization of the final layout
+(cells, taps and macros), 7.80 m of signal wire, no router or DRC violation.
+
+A later fix on the scan enable tree was checked with ``--only slack,electrical`` in run R12.
