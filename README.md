@@ -16,23 +16,25 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Targets and results
 
 Figures are from the runs named, recorded in [runs/](runs/runs.rst). R11b is a whole `signoff` run on
-the routed layout of commit fc118cf; R8 and R11b use the current RTL.
+the routed layout of commit fc118cf, whose verdict was `SIGNOFF FAIL` on `electrical` alone; R8 and
+R11b use the current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | R11b, bench `workload` |
 | Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all twelve bench runs, and on the routed netlist | R11b |
-| Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items pass; flow report `dclk` +1.139 ns setup (ss), +0.101 ns hold (ff) | R11b |
+| Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items pass; worst setup +1.075 ns, worst hold +0.066 ns | R11b |
 | `dclk` and `gclk` insertion, ss | at most 3.5 ns | 3.877 ns: missed | R11b, clock report |
 | `dclk` and `gclk` skew, ss | at most 0.6 ns | 0.591 ns | R11b, clock report |
 | `fclk` insertion and skew, ss | at most 3.0 and 0.5 ns | 1.735 and 0.107 ns | R11b, clock report |
 | `dclk` registers behind a clock gate | at least 85% | 88.7% | R11b, clock report |
 | Regional gate enables met in both modes | every enable | gating checks pass within `slack` (45 of 45) | R11b |
-| Outline | about 2:1, long edges north and south, 46% | core 2,988.6 x 1,651.0 um (1.81:1); 41.6% by the netlist, 44.9% placed: missed | R10, R11b |
+| Outline | about 2:1, long edges north and south, 46% | core 2,988.6 x 1,651.0 um (1.81:1); 41.6% by the synthesized netlist: missed; 45.75% of the final layout | R10, R11b |
 | Signal and grid layers | met1 to met4; grid met4 and met5 | as required; routing check passes | R11b |
-| Static IR drop, 5 mW per SRAM | at most 2.5% per rail | 0.57% VDD, about 0.56% VSS | R11a |
+| Static IR drop, 5 mW per SRAM | at most 2.5% per rail | 0.57% (10.3 mV) | R11b |
+| Power on the workload | recorded | 185.2 mW, of it 63.3 mW in the SRAMs | R11b |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 20 pins on the `scan_en` root net over 1.5 ns, 2 scan outputs without a buffer: missed; fixed in the flow since, not yet re-run whole | R11b |
-| DRC and LVS | no violation | DRC passes (R11a); LVS passes (R11a, R11b) | R11a, R11b |
+| DRC and LVS | no violation | both pass | R11a, R11b |
 | Cells | about 34,000 planned | 67,401 synthesized with the bit columns at `UNPACK_SOURCES` = 40; plan corrected | R1, R7 |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% | R8, R11b |
 | Coverage of lines and branches | at least 90% | 100% and 99.68% | R8, R11b |
