@@ -219,6 +219,7 @@ proc ::port_net {name} {
 }
 
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set ::scan_out_gates {}
 set scan_enables {}
 dict for {number chain} $chains {
   set previous [port_net "scan_in\[$number\]"]
@@ -277,7 +278,7 @@ dict for {number chain} $chains {
   $gate setLocation {*}$place
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect [port_net scan_en]
+  lappend ::scan_out_gates $gate
   set gated_out [new_net "scan_out_gated_$number"]
   [$gate findITerm X] connect $gated_out
   set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] "scan_out_buffer_$number"]
@@ -345,12 +346,29 @@ set leaves [buffer_level $items $leaf_buffer $leaf_fanout 0]
 set branches [buffer_level $leaves $branch_buffer $branch_fanout 1]
 set trunks [buffer_level $branches $branch_buffer $branch_fanout 2]
 
-# The port drives one buffer beside its pin, which drives the trunks and the scan output gates across the
-# die; the port's own driver could not hold the slew limit over that wire.
-set port_bterm [$block findBTerm scan_en]
-set pin_box [[lindex [$port_bterm getBPins] 0] getBBox]
+# Each scan output gate takes scan_en from the nearest leaf buffer, so that no wire of the tree's upper
+# levels runs to the pins.
+foreach gate $::scan_out_gates {
+  lassign [$gate getLocation] gate_x gate_y
+  set best {}
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  [$gate findITerm B] connect [[[[lindex $best 2] getInst] findITerm X] getNet]
+}
+
+# The port drives one buffer at the centre of the trunks, which drives them; neither the port's own
+# driver nor a buffer beside the pin held the slew limit over the whole die.
+set trunk_x [expr {[tcl::mathop::+ {*}[lmap trunk $trunks { lindex $trunk 0 }]] / double([llength $trunks])}]
+set trunk_y [expr {[tcl::mathop::+ {*}[lmap trunk $trunks { lindex $trunk 1 }]] / double([llength $trunks])}]
 set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] "scan_en_buffer_root"]
-$root_buffer setLocation {*}[snapped_to_core [$pin_box xMin] [$pin_box yMin]]
+$root_buffer setLocation {*}[snapped_to_core [expr {round($trunk_x)}] [expr {round($trunk_y)}]]
 $root_buffer setPlacementStatus PLACED
 set port_side [port_net scan_en]
 set root [new_net "scan_en_root"]
