@@ -141,3 +141,13 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - 0.525
      - every check passes but electrical (scan_en root slew, two unbuffered scan outputs); insertion
        3.877 ns
+   * - R12
+     - 990f8c5
+     - GDS; sign-off slack and electrical only
+     - +0.862
+     - 0
+     - +0.056
+     - none left
+     - 0 (router)
+     - 0.525
+     - scan_en tree: 10 trunk inputs still over the slew limit (1.854 ns); port buffers in place

@@ -33,7 +33,7 @@ R11b use the current RTL.
 | Signal and grid layers | met1 to met4; grid met4 and met5 | as required; routing check passes | R11b |
 | Static IR drop, 5 mW per SRAM | at most 2.5% per rail | 0.57% (10.3 mV) | R11b |
 | Power on the workload | recorded | 185.2 mW, of it 63.3 mW in the SRAMs | R11b |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 20 pins on the `scan_en` root net over 1.5 ns, 2 scan outputs without a buffer: missed; fixed in the flow since, not yet re-run whole | R11b |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 10 trunk inputs of the `scan_en` tree over 1.5 ns (worst 1.854 ns): missed; port buffers in place | R12 |
 | DRC and LVS | no violation | both pass | R11a, R11b |
 | Cells | about 34,000 planned | 67,401 synthesized with the bit columns at `UNPACK_SOURCES` = 40; plan corrected | R1, R7 |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% | R8, R11b |
@@ -58,8 +58,9 @@ Open (each in `signoff/pending` or above, with its figure):
   loads over the taller south band).
 - Utilization 41.6% against the 46% target: the south band had to grow for the crossbars to route on
   met1 to met4 (runs R4, R6, R10).
-- Slew on the `scan_en` root and two unbuffered scan outputs (R11b); the fix is in the flow and
-  passes the CI stage, but no whole run has been made on it.
+- Slew on the upper levels of the `scan_en` tree: 10 pins over 1.5 ns, worst 1.854 ns (R12). The
+  flow's repair leaves the net alone under case analysis, and the hand-built tree is not yet short
+  enough.
 - Two control mutants survive (98, 113), one most likely equivalent; the RTL freeze has not been
   declared, so coverage is not yet part of CI.
 
