@@ -26,7 +26,7 @@ $(SRAM_VIEWS)/.done: flow/sram_views.py
 
 # SYNTHESIS
 synth: $(NETLIST) $(SYNTH_DIR)/units.rpt
-$(NETLIST): $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(SRAM_VIEWS)/.done
+$(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_common.sdc $(SRAM_VIEWS)/.done
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
@@ -44,7 +44,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(wildcard constraints/*.sdc)
 	rm -rf $(RESULTS)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $@
-	cp constraints/$(DESIGN)_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/$(DESIGN)_flow.sdc $(RESULTS)/1_2_yosys.sdc
 floorplan: $(FLOW_WORK)/floorplan.mk $(RESULTS)/1_2_yosys.v
 	$(LAYOUT) floorplan
 

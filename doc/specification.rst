@@ -545,8 +545,10 @@ lockup latch), one on ``fclk`` and one on ``pclk``. Flops are swapped to scan fl
 floorplan and stitched by location after global placement. No chain ends on a synchronizer's first
 stage. Each scan output passes an AND with ``scan_en`` and a port buffer, both beside its pin, so it
 reads 0 in functional operation, since many chains end on data flops without a reset. ``scan_en`` reaches the 6,421 scan enables through a
-root buffer beside its pin and three levels of buffers in groups of eight and forty; the flow's
-repair leaves it alone, because case analysis holds it in both modes.
+root buffer at the centre of the tree and three levels of buffers in groups of eight and forty. The
+layout flow's constraints leave ``scan_en`` free, bounded to one ``dclk`` period, so that the flow's
+repair buffers the tree's long wires and fixes the hold of the shift paths; sign-off holds it by case
+analysis in each mode.
 
 Timing budget
 -------------

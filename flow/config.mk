@@ -5,7 +5,7 @@ export PLATFORM = sky130hd
 # The netlist comes from synthesis and the constraints from constraints/, both read from the project's root.
 export SYNTH_NETLIST_FILES ?= build/synth/kilgore_jtl.synth.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = constraints/kilgore_jtl_func.sdc
+export SDC_FILE = constraints/kilgore_jtl_flow.sdc
 
 # SRAM VIEWS
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8

@@ -299,9 +299,9 @@ close $listing
 
 # SCAN ENABLE TREE
 # Leaf buffers serve groups of nearby flops, branch buffers groups of leaves, trunk buffers groups of
-# branches, and the port drives the trunks. Groups come from halving the set across its longer side. The
-# tree is built here because scan_en is held by case analysis in both modes' SDC of the flow, so the
-# flow's repair leaves its slew alone; groups of eight keep each branch's wire short.
+# branches, and the port drives the trunks. Groups come from halving the set across its longer side, and
+# groups of eight keep each branch's wire short. The flow's constraints leave scan_en free, so its repair
+# buffers whatever wire of this tree is still too long for the slew limit.
 proc ::split_groups {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]

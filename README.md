@@ -105,7 +105,7 @@ sign-off configuration, with the locked limits of the specification in
 | `tb/` | the self-checking testbench |
 | `model/` | the Python reference model and the generators of `tests/cases/` and the candidate table |
 | `tests/` | the model's tests and the generated bench cases |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and the layout flow's own |
 | `flow/`, `scripts/` | floorplan, layout hooks, scan, trunk, checks and pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
