@@ -495,7 +495,12 @@ and the mid channel, and five taps across the south band. Regional gates
 (``sky130_fd_sc_hd__sdlclkp_4``) sit at the taps, and trees are built only below them. A region covers
 one tap's neighbourhood, holds at most about 250 registers and is at most two buffer levels deep below
 its gate. A function spread over the south band gets one gate at each south tap, all driven by one
-enable.
+enable. The layout applies this to every gate: before the trunk is built it groups a gate's registers
+by their nearest tap and clones the gate once for each further tap that holds at least six of them
+(smaller groups join the nearest tap that has a copy). Every copy takes the gate's clock, enable and
+test enable and drives one tap's neighbourhood. Since the read path was split into bit columns, the
+lane and south-band gates reach registers across the whole die, and the 36 gates of the RTL stand as
+133 gates at the taps (run R13d).
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,6 @@ foreach group [$block getGroups] {
   }
 }
 
-source flow/clock_gates.tcl
 source flow/scan_stitch.tcl
 source flow/guards.tcl
 write_stage_def 3_3_place_gp
