@@ -45,6 +45,11 @@ export POST_RESIZE_TCL = flow/hooks/resize.tcl
 export POST_DETAIL_PLACE_TCL = flow/hooks/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 
+# REPAIR
+# Repair aims 20% under each slew limit: routed wires and the antenna buffers added after global routing
+# came out slower than the estimates, and left 10 pins over 1.5 ns at ss in run R13b.
+export SLEW_MARGIN = 20
+
 # CLOCK TREE
 # The trunks are built by hand before the tree, and the tree builder gets only the nets below them. Timing
 # repair waits until the constraints are read again with the tree in place.
