@@ -221,9 +221,9 @@ latency-check: $(SIM_SRAM_MODEL)
 	  $(foreach run,$(LATENCY_RUNS),$(SIM_DIR)/latency/$(run).log) && exit $$status
 
 # CONTINUOUS INTEGRATION
-# The lock, the bench and its mutants on the RTL, the bench again in the four-state simulator, the
-# reference model's enumeration and generated files, then the flow through global placement with its
-# equivalence proof, early sign-off and floorplan check.
+# The lock, the bench, its mutants and its coverage on the RTL (coverage since the RTL freeze), the bench
+# again in the four-state simulator, the reference model's enumeration and generated files, then the flow
+# through global placement with its equivalence proof, early sign-off and floorplan check.
 .PHONY: ci model-test bench-check
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_THREADS ?= 8
@@ -232,7 +232,7 @@ model-test:
 	python3 -m unittest discover -s tests -p 'test_model*.py'
 
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/bench
 
 ci: model-test bench-check bench-sim ci-flow equiv ci-early ci-check
 

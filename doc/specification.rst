@@ -574,3 +574,28 @@ covered at a given ``UNPACK_SOURCES``. It writes the bench's inputs and expected
 ``tests/cases/``. The self-checking testbench is written from this specification and
 :doc:`interface` by an author other than the RTL's. Its runs and what each covers are listed in
 :doc:`design_review` and in the bench itself.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 484beeb, the split of the read path into bit columns, which is the last
+change to ``rtl/``. From the freeze on, the coverage check runs in CI beside the bench and its
+mutants, and a change to the RTL needs a reason from a report, a review or a failing test, and then
+new runs of the bench, mutants, coverage, equivalence and the whole sign-off. Layout work after the
+freeze (the flow's constraints for ``scan_en``, clock gate copies at the taps) leaves the RTL as it
+is; each gate copy is proved equal in the netlist by the sign-off's equivalence check.
+
+The frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 3,008.86 x 1,672.80 um, 5.033 mm2
+   * - Core
+     - 2,988.62 x 1,651.04 um, 4.934 mm2, 1.81:1, long edges north and south
+   * - Utilization by the synthesized netlist
+     - 41.6%: 528,344 um2 of cells and 1,525,700 um2 of SRAMs (the 46% target is missed, see the
+       status in the README)

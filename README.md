@@ -61,8 +61,20 @@ Open (each in `signoff/pending` or above, with its figure):
 - Slew on the upper levels of the `scan_en` tree: 10 pins over 1.5 ns, worst 1.854 ns (R12). The
   flow's repair leaves the net alone under case analysis, and the hand-built tree is not yet short
   enough.
-- Two control mutants survive (98, 113), one most likely equivalent; the RTL freeze has not been
-  declared, so coverage is not yet part of CI.
+- Two control mutants survive (98, 113), one most likely equivalent; both stay listed.
+
+## RTL freeze
+
+The RTL is frozen at commit 484beeb (the split of the read path into bit columns), the last change to
+`rtl/`; the freeze was declared in the commit that added this section, and coverage has run in CI
+since then. The specification's section "RTL freeze" gives the rule for later changes. Frozen outline,
+from the floorplan script:
+
+| Item | Value |
+|---|---|
+| Die | 3,008.86 x 1,672.80 um, 5.033 mm2 |
+| Core | 2,988.62 x 1,651.04 um, 4.934 mm2, 1.81:1 |
+| Utilization by the synthesized netlist | 41.6% (528,344 um2 of cells, 1,525,700 um2 of SRAMs); 46% was the target |
 
 ## Building and testing
 
@@ -76,7 +88,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the lock, design, bench and mutant checks of `signoff` on the RTL, the reference model's
+It runs the lock, design, bench, mutant and coverage checks of `signoff` on the RTL, the reference model's
 enumeration test, and the flow through global placement (synthesis, floorplan, scan swap, global
 placement, scan stitch) with its guards, the equivalence proof of that netlist against the RTL,
 `signoff run --early` on its DEF, and the floorplan and scan check. Other targets:
