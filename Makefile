@@ -238,13 +238,15 @@ ci: model-test bench-check bench-sim ci-flow equiv ci-early ci-check
 
 # SIGN-OFF
 # From a clean checkout: the layout to GDS, the whole sign-off run, then the project's own scripts on
-# the same layout. Every step runs even after a failure, and the target fails if any step did.
+# the same layout, the simulations on its routed netlist. Every step runs even after a failure, and the
+# target fails if any step did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 .PHONY: signoff
+SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(MAKE) scan-sim || status=1; \
-	$(MAKE) reset-sim || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) scan-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) reset-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check || status=1; \
 	$(MAKE) latency-check || status=1; \
