@@ -114,6 +114,14 @@ picture: $(PICTURE_DEF)
 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	  --tap-cell sky130_fd_sc_hd__tapvpwrvgnd_1 --png $(PICTURE_NAME).png 1200 --png $(PICTURE_NAME)_large.png 4800
 
+# The global router's congestion report of the last routing over the floorplan.
+CONGESTION_REPORT ?= $(FLOW_WORK)/reports/sky130hd/$(DESIGN)/base/congestion.rpt
+.PHONY: congestion-map
+congestion-map: $(CONGESTION_REPORT)
+	mkdir -p $(PICTURE_DIR)
+	python3 scripts/congestion_map.py $(CONGESTION_REPORT) --floorplan $(FLOW_WORK)/floorplan.json \
+	  --png $(PICTURE_DIR)/congestion_global_route.png
+
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(SRAM_VIEWS)
 	rm -rf $(CI_DIR) $(PICTURE_DIR) $(SIM_DIR)

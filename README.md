@@ -103,6 +103,7 @@ placement, scan stitch) with its guards, the equivalence proof of that netlist a
 | `make bench-sim` | the bench on the RTL in the four-state simulator |
 | `make clock-report` | insertion and skew by region at both corners, and the gated share |
 | `make picture` | PNGs of a placed layout |
+| `make congestion-map` | a PNG of the global router's congestion report over the floorplan |
 | `make model-test` | the reference model's tests |
 
 `build/` holds every result; it may be a link to a larger disk. `signoff/kilgore_jtl.toml` is the
