@@ -500,7 +500,9 @@ by their nearest tap and clones the gate once for each further tap that holds at
 (smaller groups join the nearest tap that has a copy). Every copy takes the gate's clock, enable and
 test enable and drives one tap's neighbourhood. Since the read path was split into bit columns, the
 lane and south-band gates reach registers across the whole die, and the 36 gates of the RTL stand as
-133 gates at the taps (run R13d).
+131 gates at the taps (run R14b). The bit-column gates at south taps 0, 2 and 4 hold 415 to 479
+registers each, above the 250 planned, and their trees take up to 1.6 ns; the clock targets are met
+with them (run R14b).
 
 .. list-table::
    :header-rows: 1
