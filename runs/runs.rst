@@ -151,3 +151,64 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - 0 (router)
      - 0.525
      - scan_en tree: 10 trunk inputs still over the slew limit (1.854 ns); port buffers in place
+   * - R13a
+     - 9c4aceb (rebuild)
+     - GDS; clock report, sign-off slack and electrical
+     - +0.862
+     - 0
+     - +0.056
+     - none left
+     - 0 (router)
+     - 0.525
+     - insertion 3.689 ns: the trees below the lane and south-band gates span the die (up to 2.66 ns)
+   * - R13b
+     - fdcc729
+     - as R13a
+     - +1.095
+     - 0
+     - +0.065
+     - none left
+     - 0 (router)
+     - not read
+     - ``scan_en`` free in the flow's constraints: its tree meets the slew limit; antenna repeaters now miss
+   * - R13c, R13d
+     - fdcc729 and gate copies (working tree)
+     - as R13a
+     - +1.170 (R13d)
+     - 0
+     - +0.062 (R13d)
+     - none left
+     - 0 (router)
+     - not read
+     - gate copies at taps with six or more registers: insertion 3.377 ns, skew 0.577 ns; eqcheck gives no
+       answer on the copies, so they move after the CI stage
+   * - R14a
+     - eb9243a
+     - as R13a
+     - +1.100
+     - 0
+     - +0.063
+     - none left
+     - 0 (router)
+     - not read
+     - copies before the trunk and repair 20% under the slew limit: one antenna repeater at 1.501 ns
+   * - R14b
+     - 007094a
+     - as R13a
+     - +1.076
+     - 0
+     - +0.063
+     - none left
+     - 0 (router)
+     - not read
+     - slew repaired after the antenna repeaters: electrical and clock report pass
+   * - R15
+     - 24c5a5d
+     - GDS and a whole sign-off run with ``--record``, in a fresh clone, and the own scripts
+     - pass (45 of 45); +1.076
+     - 0
+     - +0.063
+     - none left
+     - 0 (router and sign-off)
+     - 0.671 (the sign-off's cell area)
+     - ``SIGNOFF PASS``; own scripts pass; insertion 3.363 ns, skew 0.547 ns

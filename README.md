@@ -5,9 +5,9 @@ Eight lanes of decoded octets enter eight 256 x 32 SRAM elastic buffers and are 
 the SYSREF-aligned point; an octet crossbar restores frame order and a nibble crossbar unpacks 24
 sample slots of 16 bits onto a gapped clock. A 160-bit pass-through bus with three register stages
 crosses the block on its own clock, and APB holds the mode registers. The design is one flat level,
-`kilgore_jtl`, at about 60,000 cells and eight SRAM macros, with an 80 MHz link clock.
+`kilgore_jtl`, at about 67,000 synthesized cells and eight SRAM macros, with an 80 MHz link clock.
 
-![Routed layout, run R10](runs/layout_routed.png)
+![Routed layout, run R15](runs/layout_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -15,53 +15,54 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets and results
 
-Figures are from the runs named, recorded in [runs/](runs/runs.rst). R11b is a whole `signoff` run on
-the routed layout of commit fc118cf, whose verdict was `SIGNOFF FAIL` on `electrical` alone; R8 and
-R11b use the current RTL.
+Figures are from the runs named, recorded in [runs/](runs/runs.rst). R15 is a whole `make signoff` on
+commit 24c5a5d in a fresh clone: the layout to GDS, the whole `signoff` run in both modes, then the
+project's own scripts. Its verdict is `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels,
+faults and record not applicable), and every own script passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | R11b, bench `workload` |
-| Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all twelve bench runs, and on the routed netlist | R11b |
-| Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items pass; worst setup +1.075 ns, worst hold +0.066 ns | R11b |
-| `dclk` and `gclk` insertion, ss | at most 3.5 ns | 3.877 ns: missed | R11b, clock report |
-| `dclk` and `gclk` skew, ss | at most 0.6 ns | 0.591 ns | R11b, clock report |
-| `fclk` insertion and skew, ss | at most 3.0 and 0.5 ns | 1.735 and 0.107 ns | R11b, clock report |
-| `dclk` registers behind a clock gate | at least 85% | 88.7% | R11b, clock report |
-| Regional gate enables met in both modes | every enable | gating checks pass within `slack` (45 of 45) | R11b |
-| Outline | about 2:1, long edges north and south, 46% | core 2,988.6 x 1,651.0 um (1.81:1); 41.6% by the synthesized netlist: missed; 45.75% of the final layout | R10, R11b |
-| Signal and grid layers | met1 to met4; grid met4 and met5 | as required; routing check passes | R11b |
-| Static IR drop, 5 mW per SRAM | at most 2.5% per rail | 0.57% (10.3 mV) | R11b |
-| Power on the workload | recorded | 185.2 mW, of it 63.3 mW in the SRAMs | R11b |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 10 trunk inputs of the `scan_en` tree over 1.5 ns (worst 1.854 ns): missed; port buffers in place | R12 |
-| DRC and LVS | no violation | both pass | R11a, R11b |
-| Cells | about 34,000 planned | 67,401 synthesized with the bit columns at `UNPACK_SOURCES` = 40; plan corrected | R1, R7 |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% | R8, R11b |
-| Coverage of lines and branches | at least 90% | 100% and 99.68% | R8, R11b |
+| Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | R15, bench `workload` |
+| Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all twelve bench runs, and on the routed netlist | R15 |
+| Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items pass; worst setup +1.076 ns, worst hold +0.063 ns | R15 |
+| `dclk` and `gclk` insertion, ss | at most 3.5 ns | 3.363 ns | R15, clock report |
+| `dclk` and `gclk` skew, ss | at most 0.6 ns | 0.547 ns by the clock report; the sign-off's own figure, which has no limit, reads 0.608 ns | R15 |
+| `fclk` insertion and skew, ss | at most 3.0 and 0.5 ns | 1.991 and 0.020 ns | R15, clock report |
+| `dclk` registers behind a clock gate | at least 85% | 88.7% | R15, clock report |
+| Regional gate enables met in both modes | every enable | gating checks pass within `slack` (45 of 45) | R15 |
+| Outline | about 2:1, long edges north and south, 46% | core 2,988.6 x 1,651.0 um (1.81:1); 41.6% by the synthesized netlist: missed; 45.6% of the final layout | R10, R15 |
+| Signal and grid layers | met1 to met4; grid met4 and met5 | as required; routing check passes | R15 |
+| Static IR drop, 5 mW per SRAM, fed at the met5 pins | at most 2.5% per rail | VDD 0.525% (9.45 mV), VSS 0.519% (9.33 mV) | R15 |
+| Power on the workload | recorded | 180.5 mW at tt, of it 63.2 mW in the SRAMs | R15 |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items pass | R15 |
+| DRC and LVS | no violation | 0 markers over 236 rules; LVS clean | R15 |
+| Cells | about 34,000 planned | 67,401 synthesized with the bit columns at `UNPACK_SOURCES` = 40; plan corrected | R1, R7, R15 |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% | R15 |
+| Coverage of lines and branches | at least 90% | 100% and 99.68% | R15 |
 
 ## Status
 
-Not signed off: no `signoff` run has given `SIGNOFF PASS`.
+Signed off: run R15 gave `SIGNOFF PASS` on the layout of commit 24c5a5d, and the own scripts of
+`make signoff` passed on it (scan shift on all eight chains, four-state reset, clock report, floorplan
+and scan check, routed latency). Later commits change records, documents and the bench only.
 
 Closed:
 - Specification, interface, design review, the reference model with its enumeration test (9,180 legal
-  modes), RTL of every unit at full size, and the self-checking bench (twelve runs), passing in
-  Verilator under `signoff` and in the four-state simulator (`make bench-sim`).
-- Constraints for `func` and `shift`; synthesis; floorplan; scan swap and stitch (eight chains);
-  placement, clock trunk and tree, routing with no router violation and no antenna violation, GDS.
-- In the whole runs R11a and R11b every check passes but `electrical`: timing, crossings, equivalence,
-  gate-level simulation, power, IR drop, DRC and LVS pass. The scan shift, four-state reset and routed
-  latency scripts pass.
+  modes), RTL of every unit at full size, frozen at 484beeb, and the self-checking bench (twelve runs),
+  passing in Verilator under `signoff` and in the four-state simulator (`make bench-sim`).
+- Constraints for `func` and `shift` and the flow's own; synthesis; floorplan; scan swap and stitch
+  (eight chains); placement, clock trunk with gate copies at the taps, tree, routing, GDS.
+- The whole sign-off in both modes (R15), with the `scan_en` tree's slew and the clock insertion,
+  which earlier runs missed, now met (R13, R14).
 
-Open (each in `signoff/pending` or above, with its figure):
-- `dclk` and `gclk` insertion 3.877 ns against 3.5 (the bit-column regions spread the lane gates'
-  loads over the taller south band).
-- Utilization 41.6% against the 46% target: the south band had to grow for the crossbars to route on
-  met1 to met4 (runs R4, R6, R10).
-- Slew on the upper levels of the `scan_en` tree: 10 pins over 1.5 ns, worst 1.854 ns (R12). The
-  flow's repair leaves the net alone under case analysis, and the hand-built tree is not yet short
-  enough.
-- Two control mutants survive (98, 113), one most likely equivalent; both stay listed.
+Open (each in `signoff/pending` or listed here):
+- Utilization 41.6% by the synthesized netlist against the 46% target: the south band had to grow
+  for the crossbars to route on met1 to met4 (runs R4, R6, R10). The final layout has 45.6%.
+- Skew: the sign-off's own clock figure reads 0.608 ns, 8 ps over the 0.6 ns budget that the
+  clock report (0.547 ns) judges.
+- Mutant survivors of R15's draw: 22 and 90 (never-reset registers), 98 and 107 in control logic.
+- eqcheck gives no answer on a netlist with the gate copies, so they are made after the CI stage,
+  whose netlist eqcheck proves; the final netlist rests on the sign-off's equivalence check.
 
 ## RTL freeze
 
