@@ -80,7 +80,8 @@ First review
      - serious
      - Regions sized by spread (at most about 250 registers, two buffer levels), one gate per south
        tap for spread functions, taps balanced by measured delay.
-     - the project's clock report on every layout from the first clock tree on (not yet run)
+     - the project's clock report on every layout from the first clock tree on; R15: 3.363 ns
+       insertion and 0.547 ns skew at ss, with the gates copied to their taps
    * - DR9
      - The cells were under-estimated: the crossbars and scan flops alone take about 0.52 mm2; the
        south band would run at 52%.
@@ -160,3 +161,9 @@ The split of the read path into four bit columns, each with its own copy of the 
 followed from the global-route overflow of run R4, not from a review. It keeps the function, the
 latency and the candidate lists, and the bench and the frame-path checks pass on it. It has not had a
 review of its own yet.
+
+Since the bit columns, one lane or south-band gate reaches registers across the whole die, so the
+trees below the gates grew to 2.7 ns and the insertion missed 3.5 ns (runs R11 to R13a). The layout
+now copies each gate to every tap that holds six or more of its registers, which is the rule of DR8
+applied after placement; the RTL keeps its 36 gates. This change has not had a review of its own
+either.
