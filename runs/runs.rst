@@ -212,3 +212,13 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - 0 (router and sign-off)
      - 0.671 (the sign-off's cell area)
      - ``SIGNOFF PASS``; own scripts pass; insertion 3.363 ns, skew 0.547 ns
+   * - R16
+     - 24c5a5d
+     - bench and mutants; survivors applied by hand and bounded proofs on a scratch copy
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - the five survivors cannot show at the ports under legal use; bench unchanged, gap listed

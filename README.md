@@ -60,7 +60,11 @@ Open (each in `signoff/pending` or listed here):
   for the crossbars to route on met1 to met4 (runs R4, R6, R10). The final layout has 45.6%.
 - Skew: the sign-off's own clock figure reads 0.608 ns, 8 ps over the 0.6 ns budget that the
   clock report (0.547 ns) judges.
-- Mutant survivors of R15's draw: 22 and 90 (never-reset registers), 98 and 107 in control logic.
+- Mutant survivors of R15's draw: 22 and 90 (never-reset registers), 98 and 107 in control logic,
+  and 113 in an earlier draw. Hand-applied copies and bounded proofs (R16) found that none of them
+  can show at the ports under legal use, so no test catches them; they stay listed, not proved
+  equivalent. R16 also found a bench gap: no run captures SYSREF between a change's boundary and its
+  new schedule.
 - eqcheck gives no answer on a netlist with the gate copies, so they are made after the CI stage,
   whose netlist eqcheck proves; the final netlist rests on the sign-off's equivalence check.
 
