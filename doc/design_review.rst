@@ -60,7 +60,8 @@ First review
        is a multiple of the new length.
      - bench runs ``change_gap`` (committed at three phases, SYSREF in window), ``schedule``
        (changes back to back, a capture that cancels a scheduled change) and ``restart`` (captures in
-       running traffic and a cancelled change with traffic through its empty multiframe)
+       running traffic, a cancelled change with traffic through its empty multiframe, and captures
+       between B and the start of the new schedule)
    * - DR6
      - L = 8, M = 8, F = 2 straight to L = 8, M = 16, F = 3, N' = 12: lane 0 must read the last old
        word and new word 0 in one cycle.
