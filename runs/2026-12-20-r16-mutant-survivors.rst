@@ -45,8 +45,10 @@ Found on the way, and left as they are:
   meets a scheduled change.
 - No bench run makes a capture after the boundary and before the new set's schedule starts, a case
   that "Kilgore-JTL ports and registers", section "SYSREF and the LMFC", describes ("A capture after
-  B completes the change and restarts the schedule with the new set"). It is a gap in the bench, and
-  no mutant above depends on it.
+  B completes the change and restarts the schedule with the new set"). It was a gap in the bench, and
+  no mutant above depends on it. Run ``restart`` has covered it since: captures 1 and 27 cycles after
+  B, before the new schedule starts at B + 32, with the new set kept and its rows on the capture's
+  boundaries (bench 17 of 17 items, ``make bench-sim`` passes).
 
 Checks after the analysis, on commit 24c5a5d: ``signoff run --only lock,design,bench`` passed (17 of
 17 bench items), ``make bench-sim`` passed all twelve runs, and ``--only mutants`` passed with 29 of

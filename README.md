@@ -63,8 +63,8 @@ Open (each in `signoff/pending` or listed here):
 - Mutant survivors of R15's draw: 22 and 90 (never-reset registers), 98 and 107 in control logic,
   and 113 in an earlier draw. Hand-applied copies and bounded proofs (R16) found that none of them
   can show at the ports under legal use, so no test catches them; they stay listed, not proved
-  equivalent. R16 also found a bench gap: no run captures SYSREF between a change's boundary and its
-  new schedule.
+  equivalent. The bench gap that R16 found (a capture between a change's boundary and its new
+  schedule) is now covered in run `restart`.
 - eqcheck gives no answer on a netlist with the gate copies, so they are made after the CI stage,
   whose netlist eqcheck proves; the final netlist rests on the sign-off's equivalence check.
 
