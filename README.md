@@ -42,9 +42,11 @@ faults and record not applicable), and every own script passed.
 
 ## Status
 
-Signed off: run R15 gave `SIGNOFF PASS` on the layout of commit 24c5a5d, and the own scripts of
-`make signoff` passed on it (scan shift on all eight chains, four-state reset, clock report, floorplan
-and scan check, routed latency). Later commits change records, documents and the bench only.
+Not signed off. Run R15 gave `SIGNOFF PASS` on the layout of commit 24c5a5d against the limits of that
+time, but that layout misses two targets of the specification as it states them: the outline is sized
+at 41.6% starting utilization against 46% (the limits now bound the die at 4,561,000 um2, and R15's die
+is 5,033,000 um2), and the clock report judged insertion and skew at the midway arrival, without OCV
+and without the SRAMs' clock pins. Both stand in `signoff/pending` until a layout meets them.
 
 Closed:
 - Specification, interface, design review, the reference model with its enumeration test (9,180 legal
