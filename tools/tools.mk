@@ -5,6 +5,9 @@ SYNTHESIZE = DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM
   SYNTH_THREADS=$(SYNTH_THREADS) UNPACK_SOURCES=$(UNPACK_SOURCES) RTL_FILES="$(RTL_FILES)" \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" $(SYNTH_TOOL) tools/synth.tcl
 
+# gatesyn's note that it relaxed a clock for one far-missed path (FLOW-040), shown after each synthesis
+SYNTH_NOTES = grep -h "FLOW-040"
+
 # LAYOUT: the stock flow on laypnr
 # laypnr takes OpenROAD's commands, but the openroad binary can't read its databases, so stages pass DEF
 # to other tools. The synthesis results are marked old, or the flow would rerun every stage on each call.
