@@ -29,7 +29,7 @@ synth: $(NETLIST) $(SYNTH_DIR)/units.rpt
 $(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_common.sdc $(SRAM_VIEWS)/.done
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
-	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	$(SYNTH_NOTES) $(SYNTH_DIR)/synth.log || true
 $(SYNTH_DIR)/units.rpt: $(NETLIST)
 	$(SYNTHESIZE) units > $(SYNTH_DIR)/units.log 2>&1 || (tail -20 $(SYNTH_DIR)/units.log; exit 1)
 	cat $@

@@ -55,11 +55,11 @@ gates) stayed whole at the tap of its largest group, far from most of its regist
 2.6 ns and set the target for the 99 other regions. With six or more, and the centre rule, the
 trees below the gates take 0.6 to 1.6 ns.
 
-Equivalence with the copies (R13d's netlist of global placement, copies made there): eqcheck gave
-no answer after 1,200 s (exit 2, "registers without partner (clock gates)"), also with
-``cloned_gates: allow``. Sign-off's ``equiv``, ``rtl``, ``structure`` and ``crossings`` passed on
+Equivalence with the copies (R13d's netlist of global placement, copies made there): the equivalence checker gave
+no answer after 1,200 s (exit 2, with the clock gates left as registers without a partner), also
+with its setting that allows cloned gates. Sign-off's ``equiv``, ``rtl``, ``structure`` and ``crossings`` passed on
 R13d's final layout (``equiv`` 130 s). So from R14a the copies are made before the clock trunk, and
-the netlist of the CI stage, which eqcheck proves against the RTL, keeps the RTL's 36 gates; the
+the netlist of the CI stage, which the equivalence checker proves against the RTL, keeps the RTL's 36 gates; the
 final netlist with the copies is proved equal to the synthesized one by sign-off's ``equiv``.
 
 R14a gave 36 gates and 95 copies at the taps. Its one slew miss is an antenna repeater: the

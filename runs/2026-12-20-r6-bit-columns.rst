@@ -84,7 +84,7 @@ Cells went from 60,054 to 66,248 (+10.3%), registers from 5,320 to 6,420, cell a
 registers, and mean regional insertion after the tree rose from 2.82-2.96 to 3.13-3.27 ns.
 
 Function: the bench's nine runs and the frame-path harness (all 14 cases, 288 random modes at 40 and
-at 48 candidates) pass. eqcheck proves the new RTL against its own placed netlist; the old netlist
+at 48 candidates) pass. The equivalence checker proves the new RTL against its own placed netlist; the old netlist
 against the new RTL stayed undecided after 1,200 s, since nothing ties the single select registers of
 the old design to their four copies.
 

@@ -180,7 +180,7 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - none left
      - 0 (router)
      - not read
-     - gate copies at taps with six or more registers: insertion 3.377 ns, skew 0.577 ns; eqcheck gives no
+     - gate copies at taps with six or more registers: insertion 3.377 ns, skew 0.577 ns; the equivalence checker gives no
        answer on the copies, so they move after the CI stage
    * - R14a
      - eb9243a

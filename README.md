@@ -67,8 +67,8 @@ Open (each in `signoff/pending` or listed here):
   can show at the ports under legal use, so no test catches them; they stay listed, not proved
   equivalent. The bench gap that R16 found (a capture between a change's boundary and its new
   schedule) is now covered in run `restart`.
-- eqcheck gives no answer on a netlist with the gate copies, so they are made after the CI stage,
-  whose netlist eqcheck proves; the final netlist rests on the sign-off's equivalence check.
+- The equivalence checker gives no answer on a netlist with the gate copies, so they are made after the CI stage,
+  whose netlist it proves; the final netlist rests on the sign-off's equivalence check.
 
 ## RTL freeze
 
