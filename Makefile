@@ -167,9 +167,6 @@ SCAN_NETLIST = $(call sim_netlist,$(CI_NETLIST))
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
 RESET_NETLIST = $(call sim_netlist,$(CI_NETLIST))
 LATENCY_NETLIST = $(call sim_netlist,$(RESULTS)/6_final.v)
-LATENCY_RUNS = workload modes
-# The latency count of a row, from "Kilgore-JTL ports and registers", section "Sample output"
-LATENCY_CYCLES = 5
 
 # The kit's SRAM model prints every access, so the runs take a quiet copy of it.
 SIM_SRAM_MODEL = $(SIM_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.v
@@ -214,19 +211,33 @@ bench-sim: $(SIM_SRAM_MODEL)
 	  else echo "$$run: BENCH PASS"; fi; \
 	done; exit $$status
 
-# The project's bench on the netlist, from the project's root, where it finds its cases.
+# LATENCY ON THE ROUTED NETLIST
+# Every run of the bench on the routed netlist, LATENCY_JOBS at a time, from the project's root, where the
+# bench finds its cases. Each run leaves its log and its exit code with its seconds, and the script reads
+# them all. A run without lane traffic prints no latency figure, so it must be listed in LATENCY_NO_TRAFFIC
+# with a reason in LATENCY_REASON_<run>. Every run of the bench carries traffic now.
+LATENCY_RUNS ?= $(BENCH_RUNS)
+LATENCY_NO_TRAFFIC ?=
+LATENCY_JOBS ?= 4
+LATENCY_DIR = $(SIM_DIR)/latency
+# The latency count of a row, from "Kilgore-JTL ports and registers", section "Sample output"
+LATENCY_CYCLES = 5
+
 latency-check: $(SIM_SRAM_MODEL)
 	@test -f $(LATENCY_NETLIST) || { echo "missing $(LATENCY_NETLIST)"; exit 1; }
-	@mkdir -p $(SIM_DIR)/latency
-	@rm -f $(SIM_DIR)/latency/*.log
-	status=0; for run in $(LATENCY_RUNS); do \
-	  $(SIMULATE_NETLIST) $(SIM_SRAM_MODEL) $(LATENCY_NETLIST) tb/$(DESIGN)_tb.sv --top $(DESIGN)_tb +test=$$run \
-	    > $(SIM_DIR)/latency/$$run.log 2>&1; code=$$?; \
-	  if [ $$code -ne 0 ]; then status=1; grep -v warning $(SIM_DIR)/latency/$$run.log | tail -20; \
-	    echo "$$run: exit $$code"; fi; \
-	done; \
+	@mkdir -p $(LATENCY_DIR)
+	@rm -f $(LATENCY_DIR)/*.log $(LATENCY_DIR)/*.exit
+	@$(MAKE) --no-print-directory -j $(LATENCY_JOBS) $(foreach run,$(LATENCY_RUNS),$(LATENCY_DIR)/$(run).log)
 	python3 scripts/latency_check.py --cycles $(LATENCY_CYCLES) --netlist $(LATENCY_NETLIST) \
-	  $(foreach run,$(LATENCY_RUNS),$(SIM_DIR)/latency/$(run).log) && exit $$status
+	  $(foreach run,$(LATENCY_NO_TRAFFIC),--no-traffic '$(run)=$(LATENCY_REASON_$(run))') \
+	  $(foreach run,$(LATENCY_RUNS),$(LATENCY_DIR)/$(run).log)
+
+$(LATENCY_DIR)/%.log: FORCE
+	@echo "latency run $*"
+	@start=$$(date +%s); \
+	  $(SIMULATE_NETLIST) $(SIM_SRAM_MODEL) $(LATENCY_NETLIST) tb/$(DESIGN)_tb.sv --top $(DESIGN)_tb +test=$* \
+	    > $@ 2>&1; \
+	  echo "exit $$? seconds $$(($$(date +%s) - start))" > $(LATENCY_DIR)/$*.exit
 
 # CONTINUOUS INTEGRATION
 # The lock, the bench, its mutants and its coverage on the RTL (coverage since the RTL freeze), the bench
