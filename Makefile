@@ -232,6 +232,10 @@ latency-check: $(SIM_SRAM_MODEL)
 	  $(foreach run,$(LATENCY_NO_TRAFFIC),--no-traffic '$(run)=$(LATENCY_REASON_$(run))') \
 	  $(foreach run,$(LATENCY_RUNS),$(LATENCY_DIR)/$(run).log)
 
+# The runs took 4 to 12 s each on the routed netlist of R15, four side by side on a loaded machine, so a run
+# still going after two minutes is taken as hung. A time-out is recorded as its exit code and fails the check.
+$(LATENCY_DIR)/%.log: SIM_THREADS = 2
+$(LATENCY_DIR)/%.log: SIM_TIME_LIMIT_S = 120
 $(LATENCY_DIR)/%.log: FORCE
 	@echo "latency run $*"
 	@start=$$(date +%s); \
