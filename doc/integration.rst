@@ -1,0 +1,253 @@
+Kilgore-JTL integration notes
+=============================
+
+Kilgore-JTL is the JESD204B receive transport layer of the satellite receiver, one flat block
+``kilgore_jtl`` in sky130hd with eight SRAM macros. Eight lanes from the link layer enter on the north
+edge, 24 sample slots leave on the south edge on the gapped clock ``gclk``, a 160-bit pass-through bus
+on ``fclk`` crosses from west to east, and APB on ``pclk`` enters on the east edge. Ports, registers
+and the rules of operation are in "Kilgore-JTL ports and registers", and the design is derived in
+"Kilgore-JTL specification". These notes give what the chip needs to connect, constrain and test it.
+
+Layout figures come from run R15 (commit 24c5a5d), the last whole sign-off. The layout is being redone
+at a smaller outline, and every R15 figure below will be replaced from the release run. Each figure
+names its run, and the figures that will change stand in tables.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its long edges north and south. The release layout must fit a die of at
+most 4,561,000 um2, which is a core of about 2,988 x 1,494 um (2:1) with a 10 um margin on every
+side. R15 is larger (see the R15 table below). Pins stay on the same edges and in the same groups
+when the outline changes. Only their positions along the edges move.
+
+.. list-table:: Pin groups
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order along the edge
+   * - North
+     - met2
+     - Each lane's ``lane_data`` word, ``lane_valid`` and ``lane_somf`` above that lane's SRAM column.
+       ``drst_n``, ``dclk`` and ``sysref`` together at the centre.
+   * - South
+     - met2
+     - ``smp_data`` over the middle of the edge in four groups by bit column, west to east. Group *k*
+       holds bit *k* of every nibble (``smp_data`` bits with index mod 4 = *k*), in slot order.
+       ``smp_gclk_en`` and ``smp_fstart`` lead group 0 at the west end.
+   * - West
+     - met3
+     - ``pt_in_data`` and ``pt_in_valid`` at mid-channel height, with ``fclk`` and ``frst_n`` between
+       the two halves of the bus. Below them ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+       ``scan_out[7:0]``.
+   * - East
+     - met3
+     - ``pt_out_data`` and ``pt_out_valid`` at the same heights as the inputs. Below them ``pclk``,
+       ``presetn`` and the APB ports (``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``).
+
+Note that the sample pins are not in plain slot order. The sample consumer's pins should follow the
+same grouping, or the chip's wires between the two will run along the whole span.
+
+Supply pins are ``VDD`` and ``VSS`` on met5, on the west and east edges only. Every met5 strap of the
+grid runs out to both edges, and each strap end is a pin as long as the die margin. The straps
+alternate ``VDD`` and ``VSS``, so the chip can join its met5 grid at any strap end on either edge. The
+block has no other supply and no pin on met4 or met5 for signals.
+
+.. list-table:: R15 outline and pin positions (replaced from the release run)
+   :header-rows: 1
+
+   * - Item
+     - R15 (um)
+   * - Die
+     - 3,008.86 x 1,672.80, origin at the south-west corner
+   * - Core
+     - 10.12, 10.88 to 2,998.74, 1,661.92 (2,988.62 x 1,651.04)
+   * - North, lanes 0 to 3 (x)
+     - 524.63 to 724.73, 1,084.45 to 1,284.55, 1,644.27 to 1,844.37, 2,204.09 to 2,404.19
+   * - North, lanes 4 to 7 (x)
+     - 734.39 to 894.47, 1,294.21 to 1,454.29, 1,854.03 to 2,014.11, 2,413.85 to 2,573.93
+   * - North, ``drst_n``, ``dclk``, ``sysref`` (x)
+     - 1,494.31, 1,504.43, 1,514.55
+   * - South, ``smp_gclk_en``, ``smp_fstart`` (x)
+     - 505.77, 508.07
+   * - South, sample groups 0 to 3 (x)
+     - 510.83 to 753.25, 758.31 to 1,500.75, 1,508.11 to 2,250.55, 2,255.61 to 2,503.09
+   * - West, pass-through inputs (y)
+     - 797.30 to 1,297.78, ``fclk`` at 1,044.14, ``frst_n`` at 1,047.54
+   * - West, scan and test (y)
+     - 662.66 to 747.66
+   * - East, pass-through outputs (y)
+     - 797.30 to 1,297.78
+   * - East, ``pclk``, ``presetn`` and APB (y)
+     - 415.82 to 747.66
+   * - Supply pins (y, both edges)
+     - 60 ``VDD`` from 38.08 to 1,642.88 and 61 ``VSS`` from 24.48 to 1,656.48, 1.6 um wide at a
+       27.2 um pitch, 10.12 um long
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup / hold uncertainty
+   * - ``dclk``
+     - port, north centre, from the link layer
+     - 12.5 ns (80 MHz)
+     - 40 ns
+     - 0.375 / 0.05 ns
+   * - ``gclk``
+     - inside the block, ``dclk`` through five gap gates at the south taps
+     - 12.5 ns, at most 8 of 9 edges
+     - 40 ns, every edge
+     - 0.375 / 0.05 ns
+   * - ``fclk``
+     - port, west, at mid-channel height
+     - 11.111 ns (90 MHz)
+     - 40 ns
+     - 0.334 / 0.05 ns
+   * - ``pclk``
+     - port, east
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.6 / 0.05 ns
+
+In ``shift`` the setup uncertainty is 1.2 ns on every clock. ``fclk`` and ``pclk`` are asynchronous
+to ``dclk`` and to each other, and the block needs no phase relation between them. The lane inputs
+and ``sysref`` must be launched on ``dclk``.
+
+``gclk`` is not a port. Each ``gclk`` edge is a ``dclk`` edge, and ``smp_gclk_en`` (on ``dclk``) is 1
+in the cycle whose ending edge is a ``gclk`` edge. A consumer on ``dclk`` registers ``smp_gclk_en``
+and loads ``smp_data`` and ``smp_fstart`` at the next edge while its registered copy is 1.
+
+Every port budget counts from the block's own clock arrival (see Port budgets), so the link layer's
+tree should deliver ``dclk`` to its lane launch registers at about the mean insertion below, and the
+sample consumer's tree its ``dclk`` at about the mean ``gclk`` insertion. Any difference comes out of
+the budget.
+
+.. list-table:: Clock insertion at the registers, R15 (replaced from the release run)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - ss maximum (ns)
+     - ss skew (ns)
+     - ss mean (ns)
+     - ff maximum (ns)
+     - ff mean (ns)
+   * - ``dclk`` and ``gclk``
+     - 5,565
+     - 3.363
+     - 0.547
+     - 3.111
+     - 1.301
+     - 1.215
+   * - ``gclk`` alone
+     - 385
+     - 3.340
+     - 0.288
+     - 3.202
+     - 1.283
+     - 1.236
+   * - ``fclk``
+     - 485
+     - 1.991
+     - 0.020
+     - 1.985
+     - 0.814
+     - 0.799
+   * - ``pclk``
+     - 387
+     - 0.839
+     - 0.019
+     - 0.831
+     - 0.364
+     - 0.360
+
+Insertion here is each register's arrival taken midway between its early and late edge, without OCV,
+from the port to the register clock pins. The SRAM clock pins are not included. The ss maximum and
+skew of ``dclk`` and ``fclk`` are R15's recorded figures (limits 3.5 / 0.6 ns and 3.0 / 0.5 ns).
+The other figures come from the project's clock report run again on R15's final layout and extraction
+for these notes, which gave R15's recorded figures again. The figures with OCV and with the SRAM clock
+pins are being added to the clock report and will replace these (see Not signed off). The sign-off's
+own clock check on R15 read 3.335 ns latency on ``gclk`` and 0.608 ns skew over its own pins.
+
+Port budgets
+------------
+
+Each budget counts from the rising edge of its clock as it arrives at the block's registers, taken at
+the register nearest the mean arrival. An input delay is the time the neighbouring block uses after
+that edge, and an output delay is the time it needs before the next edge. The budgets are the same in
+``func`` and ``shift``. The locked limits hold the functional ones, and the sign-off configuration
+repeats them for ``shift`` and adds the scan ports.
+
+.. list-table:: Port budgets (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay max / min
+     - Output delay max / min
+   * - ``lane_data``, ``lane_valid``, ``lane_somf``
+     - ``dclk``
+     - 5.0 / 0.0
+     -
+   * - ``sysref``
+     - ``dclk``
+     - 6.8 / 0.0
+     -
+   * - ``smp_gclk_en``
+     - ``dclk``
+     -
+     - 5.6 / 0.0
+   * - ``smp_data``, ``smp_fstart``
+     - ``gclk``
+     -
+     - 5.6 / 0.0
+   * - ``pt_in_data``, ``pt_in_valid``
+     - ``fclk``
+     - 4.4 / 0.0
+     -
+   * - ``pt_out_data``, ``pt_out_valid``
+     - ``fclk``
+     -
+     - 5.0 / 0.0
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``pclk``
+     - 8.0 / 0.0
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - ``pclk``
+     -
+     - 9.0 / 0.0
+   * - ``scan_in[5:0]``, ``scan_out[4:0]``
+     - ``dclk``
+     - 2.5 / 0.0
+     - 2.5 / 0.0
+   * - ``scan_out[5]``
+     - ``gclk``
+     -
+     - 2.5 / 0.0
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``fclk``
+     - 2.5 / 0.0
+     - 2.5 / 0.0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 2.5 / 0.0
+     - 2.5 / 0.0
+
+Every input is timed as driven by a ``sky130_fd_sc_hd__buf_4`` and every output into 10 fF, with a
+1.5 ns transition limit and a 5% derate. Long wires on the chip side must be buffered next to the
+pins to stay within these.
+
+The reset ports have no clock. Each one must reach every register behind it within one period of its
+own clock (12.5, 11.111 and 20 ns in ``func``, 40 ns in ``shift``), and removal is left to its
+synchronizer, so the chip can drive them asynchronously. ``scan_en`` and ``test_mode`` are held
+constant in each mode and are not timed against a clock at sign-off. The layout bounds the ``scan_en``
+tree to one ``dclk`` period (12.5 ns).
