@@ -251,3 +251,160 @@ own clock (12.5, 11.111 and 20 ns in ``func``, 40 ns in ``shift``), and removal 
 synchronizer, so the chip can drive them asynchronously. ``scan_en`` and ``test_mode`` are held
 constant in each mode and are not timed against a clock at sign-off. The layout bounds the ``scan_en``
 tree to one ``dclk`` period (12.5 ns).
+
+Resets
+------
+
+Each reset asserts at once and releases through a two-flop synchronizer on its own clock. The
+synchronized reset rises at the second rising edge after the port rises, so the registers behind it
+load first at the third. The logic behind a synchronizer therefore stays in reset until the second
+edge after the port rises, however short the port pulse.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Returns to reset
+     - Keeps
+   * - ``drst_n``
+     - ``dclk``
+     - Lanes, buffers, crossbars, multiframe timer and sample output. The active mode becomes
+       disabled, the pending set and SYSREF arming are cleared, and ``smp_*`` read 0.
+       STATUS.DCLK_RESET is 1 until two ``pclk`` edges after the ``dclk`` logic leaves reset.
+     - The APB registers. A mode must be committed again.
+   * - ``frst_n``
+     - ``fclk``
+     - The pass-through valid flags.
+     - The pass-through data registers, which have no reset and keep loading. ``pt_out_data`` is
+       undefined after power-up until the first word has passed.
+   * - ``presetn``
+     - ``pclk``
+     - The APB registers, ERROR and IRQ_ENABLE included.
+     - The active mode, a set already delivered to ``dclk``, SYSREF arming and the data path.
+
+The resets can be released in any order. At power-up we expect this sequence:
+
+1. Hold ``drst_n``, ``frst_n`` and ``presetn`` low, with ``scan_en`` and ``test_mode`` at 0, and start
+   the clocks.
+2. Release the resets.
+3. Wait until STATUS.DCLK_RESET reads 0. A commit or arm before that is refused with
+   ``apb_pslverr``.
+4. Write the mode registers with the values that the reference model gives for the mode, commit, then
+   arm the SYSREF capture. The link layer then delivers lanes and SYSREF.
+
+The APB master must end a transfer that is in progress when ``presetn`` falls, as AMBA requires. The
+block cannot tell a held access from a new one and would perform it again after the reset.
+
+Test
+----
+
+The block has two timed modes, ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both at
+1, every clock at 40 ns, 25 MHz). With ``test_mode`` at 1 every clock gate is held open, so ``gclk``
+follows ``dclk`` on every edge, every reset synchronizer passes its port straight through, and both
+SRAM ports are deselected. ``scan_en`` at 1 makes every scan flop load from its scan input. While
+``scan_en`` is 0 every ``scan_out`` reads 0, because each chain leaves through an AND with ``scan_en``
+and a port buffer next to its pin.
+
+For test, ``test_mode`` stays at 1 through shift and capture, and ``scan_en`` is 1 to shift and 0 to
+capture. Change ``scan_en`` only between shift and capture, with the clocks stopped or at the shift
+rate, and leave at least one ``dclk`` period (12.5 ns) before the next edge. The reset ports must be
+held at 1 during shift, because the bypassed synchronizers pass them straight to the registers.
+
+Each chain shifts on its own clock, so the three shift clocks need no phase relation. The chains are
+stitched by location after placement. Their number and clocks are fixed, and their lengths will change
+with the release layout.
+
+.. list-table:: Scan chains, R15 (lengths replaced from the release run)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0, 1, 2, 4
+     - ``dclk``
+     - 925 each
+   * - 3
+     - ``dclk``
+     - 924
+   * - 5
+     - ``dclk``, then ``gclk``
+     - 540 on ``dclk``, a lockup latch, 385 on ``gclk``
+   * - 6
+     - ``fclk``
+     - 485
+   * - 7
+     - ``pclk``
+     - 387
+
+The chains hold 6,421 flops. The longest chain takes 925 shift cycles, 37 us per load at 25 MHz.
+Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``. The lockup latch in chain 5
+(``sky130_fd_sc_hd__dlxtn_1``, open while ``dclk`` is low) holds the last ``dclk`` flop's bit through
+the high phase of ``dclk``, so a late ``gclk`` edge cannot take the next bit. It adds no shift cycle.
+The scan shift simulation of R15 passed on all eight chains of the routed netlist.
+
+The SRAMs are deselected in test mode and are not tested by scan. The read registers behind them
+load from deselected SRAM outputs in capture, so their captured values should be masked.
+
+Power and IR drop
+-----------------
+
+The block is fed only at its met5 pins on the west and east edges. Figures are from the sign-off of
+R15 at tt on the bench's sustained eight-lane workload.
+
+.. list-table:: Power and static IR drop, R15 (replaced from the release run)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+     - Basis
+   * - Power on the workload
+     - 180.5 mW
+     - recorded
+     - estimate, includes the SRAMs below
+   * - of it in the SRAMs
+     - 63.2 mW
+     -
+     - estimate, typical SRAM view only
+   * - of it in the clock network
+     - 26.6 mW
+     -
+     -
+   * - Static IR drop, ``VDD``
+     - 0.525% (9.45 mV)
+     - 2.5%
+     - estimate, typical SRAM power plus 5 mW per SRAM
+   * - Static IR drop, ``VSS``
+     - 0.519% (9.33 mV)
+     - 2.5%
+     - estimate, typical SRAM power plus 5 mW per SRAM
+
+Figures that rest on the SRAM's typical view
+--------------------------------------------
+
+The kit has a typical timing and power view of the SRAM only. The layout and sign-off use it at the
+ss and ff corners, with a 10% derate on the SRAM's own arcs in place of the 5% used elsewhere. The
+following figures are therefore estimates wherever an SRAM is involved:
+
+- setup and hold slack on paths into and out of the SRAMs (R15's worst over the whole block is
+  +1.076 ns setup at ss and +0.063 ns hold at ff),
+- the clock insertion and skew, which leave out the SRAM clock pins,
+- the SRAM power and the power total, and the static IR drop,
+- the address and mask pin transition of the SRAMs, held to the 1.5 ns limit of the constraints
+  because the view's 0.04 ns limit is out of reach of every cell in the library.
+
+Not signed off
+--------------
+
+This section follows the project README, section "Status", and will be updated with it.
+
+- Outline. R15's die is 5,033,000 um2 against a limit of 4,561,000 um2, because its core was sized
+  at 41.6% utilization by the synthesized netlist against the 46% target. The release layout is being
+  made at the smaller outline. Pin edges and groups stay, and their positions change.
+- Clock targets with OCV. Insertion and skew at ss with OCV and with the SRAM clock pins are not yet
+  reported. R15's midway insertion of 3.363 ns is about 3.53 ns late-derated against 3.5 ns, and its
+  skew of 0.547 ns is estimated at 0.71 to 0.81 ns with OCV against 0.6 ns.
+- Capture (``scan_en`` 0, ``test_mode`` 1) is not timed as a mode of its own, and no test patterns
+  or fault coverage figures exist for the block.
+- Every figure listed under "Figures that rest on the SRAM's typical view".
