@@ -34,7 +34,7 @@ when the outline changes. Only their positions along the edges move.
      - met2
      - ``smp_data`` over the middle of the edge in four groups by bit column, west to east. Group *k*
        holds bit *k* of every nibble (``smp_data`` bits with index mod 4 = *k*), in slot order.
-       ``smp_gclk_en`` and ``smp_fstart`` lead group 0 at the west end.
+       ``smp_gclk_en`` and ``smp_fstart`` come first, at the west end of group 0.
    * - West
      - met3
      - ``pt_in_data`` and ``pt_in_valid`` at mid-channel height, with ``fclk`` and ``frst_n`` between
@@ -407,10 +407,10 @@ rewrites the section between the two markers below. The model tests run the same
 
 The mode registers are not checked by the hardware, so their values must come from the reference
 model (``register_values``), which derives the read lead, the advances and N from the mode. For a
-chosen mode and RBD, ``python3 -m model mode -L 8 -M 16 -S 1 --np 12 -K 12 --rbd 6`` prints the lead,
-each lane's advance and the window of cycles, relative to the LMFC boundary, in which each lane's
-start-of-multiframe word must arrive. The link layer's lane alignment must keep every lane inside its
-window.
+chosen mode and RBD, ``python3 -m model mode -L 8 -M 16 -S 1 --np 12 -K 12 --rbd 6`` prints the read
+lead, each lane's advance and the window of cycles, relative to the LMFC boundary, in which each
+lane's start-of-multiframe word must arrive. The link layer's lane alignment must keep every lane
+inside its window.
 
 .. mode table begins
 
