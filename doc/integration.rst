@@ -246,9 +246,10 @@ Every input is timed as driven by a ``sky130_fd_sc_hd__buf_4`` and every output 
 1.5 ns transition limit and a 5% derate. Long wires on the chip side must be buffered next to the
 pins to stay within these.
 
-The reset ports have no clock. Each one must reach every register behind it within one period of its
-own clock (12.5, 11.111 and 20 ns in ``func``, 40 ns in ``shift``), and removal is left to its
-synchronizer, so the chip can drive them asynchronously. ``scan_en`` and ``test_mode`` are held
+The reset ports have no clock. Inside the block each one is bounded to one period of its own clock,
+to its synchronizer in ``func`` (12.5, 11.111 and 20 ns) and, with the synchronizers bypassed, to
+every register behind it in ``shift`` (40 ns). Removal is left to the synchronizers, so the chip can
+drive the resets asynchronously. ``scan_en`` and ``test_mode`` are held
 constant in each mode and are not timed against a clock at sign-off. The layout bounds the ``scan_en``
 tree to one ``dclk`` period (12.5 ns).
 
