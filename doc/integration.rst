@@ -1,0 +1,498 @@
+Kilgore-JTL integration notes
+=============================
+
+Kilgore-JTL is the JESD204B receive transport layer of the satellite receiver, one flat block
+``kilgore_jtl`` in sky130hd with eight SRAM macros. Eight lanes from the link layer enter on the north
+edge, 24 sample slots leave on the south edge on the gapped clock ``gclk``, a 160-bit pass-through bus
+on ``fclk`` crosses from west to east, and APB on ``pclk`` enters on the east edge. Ports, registers
+and the rules of operation are in "Kilgore-JTL ports and registers", and the design is derived in
+"Kilgore-JTL specification". These notes give what the chip needs to connect, constrain and test it.
+
+Layout figures come from run R15 (commit 24c5a5d), the last whole sign-off. The layout is being redone
+at a smaller outline, and every R15 figure below will be replaced from the release run. Each figure
+names its run, and the figures that will change stand in tables.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its long edges north and south. The release layout must fit a die of at
+most 4,561,000 um2, which is a core of about 2,988 x 1,494 um (2:1) with a 10 um margin on every
+side. R15 is larger (see the R15 table below). Pins stay on the same edges and in the same groups
+when the outline changes. Only their positions along the edges move.
+
+.. list-table:: Pin groups
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order along the edge
+   * - North
+     - met2
+     - Each lane's ``lane_data`` word, ``lane_valid`` and ``lane_somf`` above that lane's SRAM column.
+       ``drst_n``, ``dclk`` and ``sysref`` together at the centre.
+   * - South
+     - met2
+     - ``smp_data`` over the middle of the edge in four groups by bit column, west to east. Group *k*
+       holds bit *k* of every nibble (``smp_data`` bits with index mod 4 = *k*), in slot order.
+       ``smp_gclk_en`` and ``smp_fstart`` come first, at the west end of group 0.
+   * - West
+     - met3
+     - ``pt_in_data`` and ``pt_in_valid`` at mid-channel height, with ``fclk`` and ``frst_n`` between
+       the two halves of the bus. Below them ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+       ``scan_out[7:0]``.
+   * - East
+     - met3
+     - ``pt_out_data`` and ``pt_out_valid`` at the same heights as the inputs. Below them ``pclk``,
+       ``presetn`` and the APB ports (``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``).
+
+Note that the sample pins are not in plain slot order. The sample consumer's pins should follow the
+same grouping, or the chip's wires between the two will run along the whole span.
+
+Supply pins are ``VDD`` and ``VSS`` on met5, on the west and east edges only. Every met5 strap of the
+grid runs out to both edges, and each strap end is a pin as long as the die margin. The straps
+alternate ``VDD`` and ``VSS``, so the chip can join its met5 grid at any strap end on either edge. The
+block has no other supply and no pin on met4 or met5 for signals.
+
+.. list-table:: R15 outline and pin positions (replaced from the release run)
+   :header-rows: 1
+
+   * - Item
+     - R15 (um)
+   * - Die
+     - 3,008.86 x 1,672.80, origin at the south-west corner
+   * - Core
+     - 10.12, 10.88 to 2,998.74, 1,661.92 (2,988.62 x 1,651.04)
+   * - North, lanes 0 to 3 (x)
+     - 524.63 to 724.73, 1,084.45 to 1,284.55, 1,644.27 to 1,844.37, 2,204.09 to 2,404.19
+   * - North, lanes 4 to 7 (x)
+     - 734.39 to 894.47, 1,294.21 to 1,454.29, 1,854.03 to 2,014.11, 2,413.85 to 2,573.93
+   * - North, ``drst_n``, ``dclk``, ``sysref`` (x)
+     - 1,494.31, 1,504.43, 1,514.55
+   * - South, ``smp_gclk_en``, ``smp_fstart`` (x)
+     - 505.77, 508.07
+   * - South, sample groups 0 to 3 (x)
+     - 510.83 to 753.25, 758.31 to 1,500.75, 1,508.11 to 2,250.55, 2,255.61 to 2,503.09
+   * - West, pass-through inputs (y)
+     - 797.30 to 1,297.78, ``fclk`` at 1,044.14, ``frst_n`` at 1,047.54
+   * - West, scan and test (y)
+     - 662.66 to 747.66
+   * - East, pass-through outputs (y)
+     - 797.30 to 1,297.78
+   * - East, ``pclk``, ``presetn`` and APB (y)
+     - 415.82 to 747.66
+   * - Supply pins (y, both edges)
+     - 60 ``VDD`` from 38.08 to 1,642.88 and 61 ``VSS`` from 24.48 to 1,656.48, 1.6 um wide at a
+       27.2 um pitch, 10.12 um long
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup / hold uncertainty
+   * - ``dclk``
+     - port, north centre, from the link layer
+     - 12.5 ns (80 MHz)
+     - 40 ns
+     - 0.375 / 0.05 ns
+   * - ``gclk``
+     - inside the block, ``dclk`` through five gap gates at the south taps
+     - 12.5 ns, at most 8 of 9 edges
+     - 40 ns, every edge
+     - 0.375 / 0.05 ns
+   * - ``fclk``
+     - port, west, at mid-channel height
+     - 11.111 ns (90 MHz)
+     - 40 ns
+     - 0.334 / 0.05 ns
+   * - ``pclk``
+     - port, east
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.6 / 0.05 ns
+
+In ``shift`` the setup uncertainty is 1.2 ns on every clock. ``fclk`` and ``pclk`` are asynchronous
+to ``dclk`` and to each other, and the block needs no phase relation between them. The lane inputs
+and ``sysref`` must be launched on ``dclk``.
+
+``gclk`` is not a port. Each ``gclk`` edge is a ``dclk`` edge, and ``smp_gclk_en`` (on ``dclk``) is 1
+in the cycle whose ending edge is a ``gclk`` edge. A consumer on ``dclk`` registers ``smp_gclk_en``
+and loads ``smp_data`` and ``smp_fstart`` at the next edge while its registered copy is 1.
+
+Every port budget counts from the block's own clock arrival (see Port budgets), so the link layer's
+tree should deliver ``dclk`` to its lane launch registers at about the mean insertion below, and the
+sample consumer's tree its ``dclk`` at about the mean ``gclk`` insertion. Any difference comes out of
+the budget.
+
+.. list-table:: Clock insertion at the registers, R15 (replaced from the release run)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - ss maximum (ns)
+     - ss skew (ns)
+     - ss mean (ns)
+     - ff maximum (ns)
+     - ff mean (ns)
+   * - ``dclk`` and ``gclk``
+     - 5,565
+     - 3.363
+     - 0.547
+     - 3.111
+     - 1.301
+     - 1.215
+   * - ``gclk`` alone
+     - 385
+     - 3.340
+     - 0.288
+     - 3.202
+     - 1.283
+     - 1.236
+   * - ``fclk``
+     - 485
+     - 1.991
+     - 0.020
+     - 1.985
+     - 0.814
+     - 0.799
+   * - ``pclk``
+     - 387
+     - 0.839
+     - 0.019
+     - 0.831
+     - 0.364
+     - 0.360
+
+Insertion here is each register's arrival taken midway between its early and late edge, without OCV,
+from the port to the register clock pins. The SRAM clock pins are not included. The ss maximum and
+skew of ``dclk`` and ``fclk`` are R15's recorded figures (limits 3.5 / 0.6 ns and 3.0 / 0.5 ns).
+The other figures come from the project's clock report run again on R15's final layout and extraction
+for these notes, which gave R15's recorded figures again. The figures with OCV and with the SRAM clock
+pins are being added to the clock report and will replace these (see Not signed off). The sign-off's
+own clock check on R15 read 3.335 ns latency on ``gclk`` and 0.608 ns skew over its own pins.
+
+Port budgets
+------------
+
+Each budget counts from the rising edge of its clock as it arrives at the block's registers, taken at
+the register nearest the mean arrival. An input delay is the time the neighbouring block uses after
+that edge, and an output delay is the time it needs before the next edge. The budgets are the same in
+``func`` and ``shift``. The locked limits hold the functional ones, and the sign-off configuration
+repeats them for ``shift`` and adds the scan ports.
+
+.. list-table:: Port budgets (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay max / min
+     - Output delay max / min
+   * - ``lane_data``, ``lane_valid``, ``lane_somf``
+     - ``dclk``
+     - 5.0 / 0.0
+     -
+   * - ``sysref``
+     - ``dclk``
+     - 6.8 / 0.0
+     -
+   * - ``smp_gclk_en``
+     - ``dclk``
+     -
+     - 5.6 / 0.0
+   * - ``smp_data``, ``smp_fstart``
+     - ``gclk``
+     -
+     - 5.6 / 0.0
+   * - ``pt_in_data``, ``pt_in_valid``
+     - ``fclk``
+     - 4.4 / 0.0
+     -
+   * - ``pt_out_data``, ``pt_out_valid``
+     - ``fclk``
+     -
+     - 5.0 / 0.0
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``pclk``
+     - 8.0 / 0.0
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - ``pclk``
+     -
+     - 9.0 / 0.0
+   * - ``scan_in[5:0]``, ``scan_out[4:0]``
+     - ``dclk``
+     - 2.5 / 0.0
+     - 2.5 / 0.0
+   * - ``scan_out[5]``
+     - ``gclk``
+     -
+     - 2.5 / 0.0
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``fclk``
+     - 2.5 / 0.0
+     - 2.5 / 0.0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 2.5 / 0.0
+     - 2.5 / 0.0
+
+Every input is timed as driven by a ``sky130_fd_sc_hd__buf_4`` and every output into 10 fF, with a
+1.5 ns transition limit and a 5% derate. Long wires on the chip side must be buffered next to the
+pins to stay within these.
+
+The reset ports have no clock. Inside the block each one is bounded to one period of its own clock,
+to its synchronizer in ``func`` (12.5, 11.111 and 20 ns) and, with the synchronizers bypassed, to
+every register behind it in ``shift`` (40 ns). Removal is left to the synchronizers, so the chip can
+drive the resets asynchronously. ``scan_en`` and ``test_mode`` are held
+constant in each mode and are not timed against a clock at sign-off. The layout bounds the ``scan_en``
+tree to one ``dclk`` period (12.5 ns).
+
+Resets
+------
+
+Each reset asserts at once and releases through a two-flop synchronizer on its own clock. The
+synchronized reset rises at the second rising edge after the port rises, so the registers behind it
+load first at the third. The logic behind a synchronizer therefore stays in reset until the second
+edge after the port rises, however short the port pulse.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Returns to reset
+     - Keeps
+   * - ``drst_n``
+     - ``dclk``
+     - Lanes, buffers, crossbars, multiframe timer and sample output. The active mode becomes
+       disabled, the pending set and SYSREF arming are cleared, and ``smp_*`` read 0.
+       STATUS.DCLK_RESET is 1 until two ``pclk`` edges after the ``dclk`` logic leaves reset.
+     - The APB registers. A mode must be committed again.
+   * - ``frst_n``
+     - ``fclk``
+     - The pass-through valid flags.
+     - The pass-through data registers, which have no reset and keep loading. ``pt_out_data`` is
+       undefined after power-up until the first word has passed.
+   * - ``presetn``
+     - ``pclk``
+     - The APB registers, ERROR and IRQ_ENABLE included.
+     - The active mode, a set already delivered to ``dclk``, SYSREF arming and the data path.
+
+The resets can be released in any order. At power-up we expect this sequence:
+
+1. Hold ``drst_n``, ``frst_n`` and ``presetn`` low, with ``scan_en`` and ``test_mode`` at 0, and start
+   the clocks.
+2. Release the resets.
+3. Wait until STATUS.DCLK_RESET reads 0. A commit or arm before that is refused with
+   ``apb_pslverr``.
+4. Write the mode registers with the values that the reference model gives for the mode, commit, then
+   arm the SYSREF capture. The link layer then delivers lanes and SYSREF.
+
+The APB master must end a transfer that is in progress when ``presetn`` falls, as AMBA requires. The
+block cannot tell a held access from a new one and would perform it again after the reset.
+
+Test
+----
+
+The block has two timed modes, ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both at
+1, every clock at 40 ns, 25 MHz). With ``test_mode`` at 1 every clock gate is held open, so ``gclk``
+follows ``dclk`` on every edge, every reset synchronizer passes its port straight through, and both
+SRAM ports are deselected. ``scan_en`` at 1 makes every scan flop load from its scan input. While
+``scan_en`` is 0 every ``scan_out`` reads 0, because each chain leaves through an AND with ``scan_en``
+and a port buffer next to its pin.
+
+For test, ``test_mode`` stays at 1 through shift and capture, and ``scan_en`` is 1 to shift and 0 to
+capture. Change ``scan_en`` only between shift and capture, with the clocks stopped or at the shift
+rate, and leave at least one ``dclk`` period (12.5 ns) before the next edge. The reset ports must be
+held at 1 during shift, because the bypassed synchronizers pass them straight to the registers.
+
+Each chain shifts on its own clock, so the three shift clocks need no phase relation. The chains are
+stitched by location after placement. Their number and clocks are fixed, and their lengths will change
+with the release layout.
+
+.. list-table:: Scan chains, R15 (lengths replaced from the release run)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0, 1, 2, 4
+     - ``dclk``
+     - 925 each
+   * - 3
+     - ``dclk``
+     - 924
+   * - 5
+     - ``dclk``, then ``gclk``
+     - 540 on ``dclk``, a lockup latch, 385 on ``gclk``
+   * - 6
+     - ``fclk``
+     - 485
+   * - 7
+     - ``pclk``
+     - 387
+
+The chains hold 6,421 flops. The longest chain takes 925 shift cycles, 37 us per load at 25 MHz.
+Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``. The lockup latch in chain 5
+(``sky130_fd_sc_hd__dlxtn_1``, open while ``dclk`` is low) holds the last ``dclk`` flop's bit through
+the high phase of ``dclk``, so a late ``gclk`` edge cannot take the next bit. It adds no shift cycle.
+The scan shift simulation of R15 passed on all eight chains of the routed netlist.
+
+The SRAMs are deselected in test mode and are not tested by scan. The read registers behind them
+load from deselected SRAM outputs in capture, so their captured values should be masked.
+
+Power and IR drop
+-----------------
+
+The block is fed only at its met5 pins on the west and east edges. Figures are from the sign-off of
+R15 at tt on the bench's sustained eight-lane workload.
+
+.. list-table:: Power and static IR drop, R15 (replaced from the release run)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+     - Basis
+   * - Power on the workload
+     - 180.5 mW
+     - recorded
+     - estimate, includes the SRAMs below
+   * - of it in the SRAMs
+     - 63.2 mW
+     -
+     - estimate, typical SRAM view only
+   * - of it in the clock network
+     - 26.6 mW
+     -
+     -
+   * - Static IR drop, ``VDD``
+     - 0.525% (9.45 mV)
+     - 2.5%
+     - estimate, typical SRAM power plus 5 mW per SRAM
+   * - Static IR drop, ``VSS``
+     - 0.519% (9.33 mV)
+     - 2.5%
+     - estimate, typical SRAM power plus 5 mW per SRAM
+
+Figures that rest on the SRAM's typical view
+--------------------------------------------
+
+The kit has a typical timing and power view of the SRAM only. The layout and sign-off use it at the
+ss and ff corners, with a 10% derate on the SRAM's own arcs in place of the 5% used elsewhere. The
+following figures are therefore estimates wherever an SRAM is involved:
+
+- setup and hold slack on paths into and out of the SRAMs (R15's worst over the whole block is
+  +1.076 ns setup at ss and +0.063 ns hold at ff),
+- the clock insertion and skew, which leave out the SRAM clock pins,
+- the SRAM power and the power total, and the static IR drop,
+- the address and mask pin transition of the SRAMs, held to the 1.5 ns limit of the constraints
+  because the view's 0.04 ns limit is out of reach of every cell in the library.
+
+Modes for the two quad ADCs
+---------------------------
+
+The chip's two quad ADCs give M = 8, or M = 16 where I and Q are both carried. The table lists every
+combination of L = 1, 2, 4 and 8, S = 1, 2 and 4 and N' = 12 and 16, with the frame size F, the sample
+rate per converter at 80 MHz, the ``gclk`` duty (rows per ``dclk`` cycle), the legal K at the build's
+``UNPACK_SOURCES`` and the reason for any refusal. It is computed by the project's reference model and
+generated by ``python3 model/gen_mode_table.py``, which reads ``UNPACK_SOURCES`` from the Makefile and
+rewrites the section between the two markers below. The model tests run the same script with
+``--check`` and fail when the table is not current.
+
+The mode registers are not checked by the hardware, so their values must come from the reference
+model (``register_values``), which derives the read lead, the advances and N from the mode. For a
+chosen mode and RBD, ``python3 -m model mode -L 8 -M 16 -S 1 --np 12 -K 12 --rbd 6`` prints the read
+lead, each lane's advance and the window of cycles, relative to the LMFC boundary, in which each
+lane's start-of-multiframe word must arrive. The link layer's lane alignment must keep every lane
+inside its window.
+
+.. mode table begins
+
+Of the 48 combinations, 42 are accepted at ``UNPACK_SOURCES`` = 40 and 6 are refused, all by the
+staging rule.
+
+M = 8:
+
+=  =  ==  ==  =====  ====  =============  ============================================================================
+L  S  N'  F   MS/s   Duty  K              Result
+=  =  ==  ==  =====  ====  =============  ============================================================================
+1  1  12  12  26.7   1/9   3 to 30 by 3   accepted, exact packing
+1  1  16  16  20     1/12  3 to 30 by 3   accepted, exact packing
+1  2  12  24  26.7   1/9   3 to 30 by 3   accepted, exact packing
+1  2  16  32  20     1/12  3 to 30 by 3   accepted, exact packing
+1  4  12  48  26.7   1/9   3 to 21 by 3   accepted, exact packing
+1  4  16  64  20     1/12  3 to 15 by 3   accepted, exact packing
+2  1  12  6   53.3   2/9   6 to 30 by 6   accepted, exact packing
+2  1  16  8   40     1/6   3 to 30 by 3   accepted, exact packing
+2  2  12  12  53.3   2/9   3 to 30 by 3   accepted, exact packing
+2  2  16  16  40     1/6   3 to 30 by 3   accepted, exact packing
+2  4  12  24  53.3   2/9   3 to 30 by 3   accepted, exact packing
+2  4  16  32  40     1/6                  refused by the staging rule: lane 0 needs advance 4 (word 7 in frame word 3)
+4  1  12  3   106.7  4/9   12, 24         accepted, exact packing
+4  1  16  4   80     1/3   6 to 30 by 3   accepted, exact packing
+4  2  12  6   106.7  4/9   6 to 30 by 6   accepted, exact packing
+4  2  16  8   80     1/3   3 to 30 by 3   accepted, exact packing
+4  4  12  12  106.7  4/9   3 to 30 by 3   accepted, exact packing
+4  4  16  16  80     1/3   3 to 30 by 3   accepted, exact packing
+8  1  12  2   160    2/3   12 to 30 by 6  accepted, tail packing
+8  1  16  2   160    2/3   12 to 30 by 6  accepted, exact packing
+8  2  12  3   213.3  8/9   12, 24         accepted, exact packing
+8  2  16  4   160    2/3   6 to 30 by 3   accepted, exact packing
+8  4  12  6   213.3  8/9   6 to 30 by 6   accepted, exact packing
+8  4  16  8   160    2/3   3 to 30 by 3   accepted, exact packing
+=  =  ==  ==  =====  ====  =============  ============================================================================
+
+M = 16:
+
+=  =  ==  ===  =====  ====  ============  =============================================================================
+L  S  N'  F    MS/s   Duty  K             Result
+=  =  ==  ===  =====  ====  ============  =============================================================================
+1  1  12  24   13.3   1/9   3 to 30 by 3  accepted, exact packing
+1  1  16  32   10     1/12  3 to 30 by 3  accepted, exact packing
+1  2  12  48   13.3   1/9   3 to 21 by 3  accepted, exact packing
+1  2  16  64   10     1/12  3 to 15 by 3  accepted, exact packing
+1  4  12  96   13.3   1/9   3 to 9 by 3   accepted, exact packing
+1  4  16  128  10     1/12  3, 6          accepted, exact packing
+2  1  12  12   26.7   2/9   3 to 30 by 3  accepted, exact packing
+2  1  16  16   20     1/6   3 to 30 by 3  accepted, exact packing
+2  2  12  24   26.7   2/9   3 to 30 by 3  accepted, exact packing
+2  2  16  32   20     1/6                 refused by the staging rule: lane 0 needs advance 4 (word 7 in frame word 3)
+2  4  12  48   26.7   2/9                 refused by the staging rule: lane 0 needs advance 6 (word 11 in frame word 5)
+2  4  16  64   20     1/6                 refused by the staging rule: lane 0 needs advance 8 (word 15 in frame word 7)
+4  1  12  6    53.3   4/9   6 to 30 by 6  accepted, exact packing
+4  1  16  8    40     1/3   3 to 30 by 3  accepted, exact packing
+4  2  12  12   53.3   4/9   3 to 30 by 3  accepted, exact packing
+4  2  16  16   40     1/3   3 to 30 by 3  accepted, exact packing
+4  4  12  24   53.3   4/9                 refused by the staging rule: lane 0 needs advance 4 (word 5 in frame word 1)
+4  4  16  32   40     1/3                 refused by the staging rule: lane 0 needs advance 6 (word 7 in frame word 1)
+8  1  12  3    106.7  8/9   12, 24        accepted, exact packing
+8  1  16  4    80     2/3   6 to 30 by 3  accepted, exact packing
+8  2  12  6    106.7  8/9   6 to 30 by 6  accepted, exact packing
+8  2  16  8    80     2/3   3 to 30 by 3  accepted, exact packing
+8  4  12  12   106.7  8/9   3 to 30 by 3  accepted, exact packing
+8  4  16  16   80     2/3   3 to 30 by 3  accepted, exact packing
+=  =  ==  ===  =====  ====  ============  =============================================================================
+
+.. mode table ends
+
+Not signed off
+--------------
+
+This section follows the project README, section "Status", and will be updated with it.
+
+- Outline. R15's die is 5,033,000 um2 against a limit of 4,561,000 um2, because its core was sized
+  at 41.6% utilization by the synthesized netlist against the 46% target. The release layout is being
+  made at the smaller outline. Pin edges and groups stay, and their positions change.
+- Clock targets with OCV. Insertion and skew at ss with OCV and with the SRAM clock pins are not yet
+  reported. R15's midway insertion of 3.363 ns is about 3.53 ns late-derated against 3.5 ns, and its
+  skew of 0.547 ns is estimated at 0.71 to 0.81 ns with OCV against 0.6 ns.
+- Capture (``scan_en`` 0, ``test_mode`` 1) is not timed as a mode of its own, and no test patterns
+  or fault coverage figures exist for the block.
+- Every figure listed under "Figures that rest on the SRAM's typical view".
