@@ -140,22 +140,41 @@ final: route
 	$(LAYOUT) finish gds
 
 # CLOCK REPORT
-# Insertion and skew by region at both corners against the clock targets; CLOCK_DEF names another layout,
-# and CLOCK_SPEF is left empty for one that has no extraction.
+# Insertion and skew with OCV against the clock targets, the regions, the clock gate enables and the gated
+# share. Each corner and mode is a session of its own on the sign-off's extractions (maximum RC at ss, minimum
+# RC at ff), so make signoff runs it after the sign-off. CLOCK_DEF, CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST name
+# another layout and its extractions.
 CLOCK_DEF ?= $(RESULTS)/6_final.def
-CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_SPEF_SLOW ?= $(BUILD)/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+CLOCK_SPEF_FAST ?= $(BUILD)/signoff/$(DESIGN)/parasitics/ff_n40C_1v95.spef
 CLOCK_LIBS_SLOW = $(CELL_LIBERTY) $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_slow.lib
 CLOCK_LIBS_FAST = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_fast.lib
+CLOCK_DIR = $(FLOW_WORK)/clock
+CLOCK_REPORT = $(FLOW_WORK)/clock_report.txt
+
+# One session: corner, mode, extraction, libraries. A session that fails shows the end of its log.
+define clock_session
+CLOCK_CORNER=$(1) CLOCK_MODE=$(2) CLOCK_SDC=constraints/$(DESIGN)_$(2).sdc CLOCK_SPEF=$(3) CLOCK_LIBS="$(4)" \
+  CLOCK_DEF=$(CLOCK_DEF) CLOCK_RESULTS=$(CLOCK_DIR)/$(1)_$(2).results \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  SRAM_LEF=$(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+  $(LAYOUT_SHELL) scripts/clock_measure.tcl > $(CLOCK_DIR)/$(1)_$(2).log 2>&1 || \
+  { echo "clock session $(1) $(2) failed:"; tail -5 $(CLOCK_DIR)/$(1)_$(2).log; };
+endef
+
 clock-report:
-	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=constraints/$(DESIGN)_func.sdc \
-	  $(if $(CLOCK_SPEF),CLOCK_SPEF_SLOW=$(CLOCK_SPEF) CLOCK_SPEF_FAST=$(CLOCK_SPEF)) \
-	  TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-	  SRAM_LEF=$(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef SLOW_LIBS="$(CLOCK_LIBS_SLOW)" \
-	  FAST_LIBS="$(CLOCK_LIBS_FAST)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
-	  $(LAYOUT_SHELL) scripts/clock_report.tcl > $(FLOW_WORK)/clock_report.txt 2>&1; \
-	  status=$$?; grep -E '^(FAIL setup|Error)' $(FLOW_WORK)/clock_report.txt; \
-	  sed -n '/^port/,$$p' $(FLOW_WORK)/clock_report.txt; exit $$status
+	@rm -rf $(CLOCK_DIR) $(CLOCK_REPORT)
+	@mkdir -p $(CLOCK_DIR)
+	@$(call clock_session,ss,func,$(CLOCK_SPEF_SLOW),$(CLOCK_LIBS_SLOW)) \
+	$(call clock_session,ss,shift,$(CLOCK_SPEF_SLOW),$(CLOCK_LIBS_SLOW)) \
+	$(call clock_session,ff,func,$(CLOCK_SPEF_FAST),$(CLOCK_LIBS_FAST)) \
+	$(call clock_session,ff,shift,$(CLOCK_SPEF_FAST),$(CLOCK_LIBS_FAST)) \
+	CLOCK_DIR=$(CLOCK_DIR) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
+	  tclsh scripts/clock_report.tcl > $(CLOCK_REPORT); \
+	  status=$$?; sed -n '/^TARGETS/,$$p' $(CLOCK_REPORT); \
+	  grep -q '^CLOCK REPORT PASS' $(CLOCK_REPORT) || status=1; \
+	  echo "$(CLOCK_REPORT)"; exit $$status
 
 # NETLIST SIMULATIONS
 # Scan shift and the reset check take the netlist of the CI stage, the latency runs the routed netlist. A
