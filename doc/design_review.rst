@@ -82,7 +82,8 @@ First review
      - Regions sized by spread (at most about 250 registers, two buffer levels), one gate per south
        tap for spread functions, taps balanced by measured delay.
      - the project's clock report on every layout from the first clock tree on; R15: 3.363 ns
-       insertion and 0.547 ns skew at ss, with the gates copied to their taps
+       insertion and 0.547 ns skew at ss at the midway arrival, with the gates copied to their taps;
+       with OCV on the sign-off's extraction, 3.676 ns and 0.884 ns, both missed (R17)
    * - DR9
      - The cells were under-estimated: the crossbars and scan flops alone take about 0.52 mm2; the
        south band would run at 52%.

@@ -222,3 +222,14 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - not run
      - not run
      - the five survivors cannot show at the ports under legal use; bench unchanged, gap listed
+   * - R17
+     - 24c5a5d (R15's layout)
+     - clock report with OCV on the sign-off's extractions; no layout built
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``dclk`` and ``gclk`` miss both targets with OCV: insertion 3.676 ns, skew 0.884 ns less CRPR
+       (3.501 and 0.609 midway); ``fclk``, gate enables and gated share pass

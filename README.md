@@ -25,11 +25,11 @@ faults and record not applicable), and every own script passed.
 | Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | R15, bench `workload` |
 | Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all twelve bench runs, and on the routed netlist | R15 |
 | Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items pass; worst setup +1.076 ns, worst hold +0.063 ns | R15 |
-| `dclk` and `gclk` insertion, ss | at most 3.5 ns | 3.363 ns | R15, clock report |
-| `dclk` and `gclk` skew, ss | at most 0.6 ns | 0.547 ns by the clock report; the sign-off's own figure, which has no limit, reads 0.608 ns | R15 |
-| `fclk` insertion and skew, ss | at most 3.0 and 0.5 ns | 1.991 and 0.020 ns | R15, clock report |
-| `dclk` registers behind a clock gate | at least 85% | 88.7% | R15, clock report |
-| Regional gate enables met in both modes | every enable | gating checks pass within `slack` (45 of 45) | R15 |
+| `dclk` and `gclk` insertion, ss, OCV, SRAM clock pins included | at most 3.5 ns | 3.676 ns: missed (3.501 ns midway) | R17, clock report on R15's layout |
+| `dclk` and `gclk` skew, ss, OCV less CRPR, SRAM clock pins included | at most 0.6 ns | 0.884 ns: missed (0.609 ns midway); the sign-off's own figure, which has no limit, reads 0.608 ns | R17, R15 |
+| `fclk` insertion and skew, ss, OCV | at most 3.0 and 0.5 ns | 2.302 and 0.283 ns | R17, clock report |
+| `dclk` registers behind a clock gate | at least 85% | 88.7% | R17, clock report |
+| Regional gate enables met in both modes | every enable | gating checks pass within `slack` (45 of 45); worst enable setup +4.718 ns at ss, hold +0.607 ns at ff, by the clock report | R15, R17 |
 | Outline | about 2:1, long edges north and south, 46% | core 2,988.6 x 1,651.0 um (1.81:1); 41.6% by the synthesized netlist: missed; 45.6% of the final layout | R10, R15 |
 | Signal and grid layers | met1 to met4; grid met4 and met5 | as required; routing check passes | R15 |
 | Static IR drop, 5 mW per SRAM, fed at the met5 pins | at most 2.5% per rail | VDD 0.525% (9.45 mV), VSS 0.519% (9.33 mV) | R15 |
@@ -43,10 +43,11 @@ faults and record not applicable), and every own script passed.
 ## Status
 
 Not signed off. Run R15 gave `SIGNOFF PASS` on the layout of commit 24c5a5d against the limits of that
-time, but that layout misses two targets of the specification as it states them: the outline is sized
+time, but that layout misses three targets of the specification as it states them. The outline is sized
 at 41.6% starting utilization against 46% (the limits now bound the die at 4,561,000 um2, and R15's die
-is 5,033,000 um2), and the clock report judged insertion and skew at the midway arrival, without OCV
-and without the SRAMs' clock pins. Both stand in `signoff/pending` until a layout meets them.
+is 5,033,000 um2). With OCV at ss, on the sign-off's maximum-RC extraction, `dclk` and `gclk` take
+3.676 ns of insertion against 3.5 and 0.884 ns of skew against 0.6 (R17); the earlier clock report had
+judged both at the midway arrival. All three stand in `signoff/pending` until a layout meets them.
 
 Closed:
 - Specification, interface, design review, the reference model with its enumeration test (9,180 legal
@@ -54,14 +55,15 @@ Closed:
   passing in Verilator under `signoff` and in the four-state simulator (`make bench-sim`).
 - Constraints for `func` and `shift` and the flow's own; synthesis; floorplan; scan swap and stitch
   (eight chains); placement, clock trunk with gate copies at the taps, tree, routing, GDS.
-- The whole sign-off in both modes (R15), with the `scan_en` tree's slew and the clock insertion,
-  which earlier runs missed, now met (R13, R14).
+- The whole sign-off in both modes (R15), with the `scan_en` tree's slew, which earlier runs missed,
+  now met (R13, R14).
 
 Open (each in `signoff/pending` or listed here):
 - Utilization 41.6% by the synthesized netlist against the 46% target: the south band had to grow
   for the crossbars to route on met1 to met4 (runs R4, R6, R10). The final layout has 45.6%.
-- Skew: the sign-off's own clock figure reads 0.608 ns, 8 ps over the 0.6 ns budget that the
-  clock report (0.547 ns) judges.
+- Clock insertion and skew of `dclk` and `gclk` with OCV (R17): the trunk balance aims at the midway
+  arrival and pads short regions with delay cells, which widen the late-early spread. The latest
+  region needs about 0.18 ns less and the spread about 0.28 ns less.
 - Mutant survivors of R15's draw: 22 and 90 (never-reset registers), 98 and 107 in control logic,
   and 113 in an earlier draw. Hand-applied copies and bounded proofs (R16) found that none of them
   can show at the ports under legal use, so no test catches them; they stay listed, not proved
@@ -89,7 +91,7 @@ Required tools: the `signoff` command, which is the project's sign-off (only `SI
 off), the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst)
 with their versions and the step each one runs, OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A
 kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros), Verilator 5, KLayout's Python module for
-pictures, and Python 3.11 with its standard library.
+pictures, Tcl 8.6 (`tclsh`) for the clock report, and Python 3.11 with its standard library.
 
 The test command, which CI runs, is:
 
@@ -108,7 +110,7 @@ placement, scan stitch) with its guards, the equivalence proof of that netlist a
 | `make signoff` | the layout to GDS, the whole sign-off run, then the project's own scripts |
 | `make scan-sim reset-sim latency-check` | scan shift, four-state reset and routed latency simulations |
 | `make bench-sim` | the bench on the RTL in the four-state simulator |
-| `make clock-report` | insertion and skew by region at both corners, and the gated share |
+| `make clock-report` | insertion and skew with OCV on the sign-off's extractions, regions, clock gate enables and gated share |
 | `make picture` | PNGs of a placed layout |
 | `make congestion-map` | a PNG of the global router's congestion report over the floorplan |
 | `make model-test` | the reference model's tests |
