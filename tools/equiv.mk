@@ -29,3 +29,23 @@ cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 
   grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; \
   echo "equivalence of $(EQUIV_NETLIST): exit $$status"; exit $$status
 endef
+
+# FINAL NETLIST: eqcheck against the netlist of the CI stage
+# Both netlists hold the same registers and scan chains, so the job pairs registers by name and holds no input:
+# scan_en, test_mode and scan_out take part. cloned_gates: allow pairs each copy of a regional gate with its
+# original, and the copy's CLK, GATE and SCE become compare points; it assumes only that the copy's latch powers
+# up as the original's does. A copy on another input ends as exit 2 with the copy among the suspects.
+EQUIV_FINAL_JOB = tools/equiv_final_job.yaml
+
+define EQUIVALENCE_FINAL
+rm -rf $(EQUIV_FINAL_DIR)
+mkdir -p $(EQUIV_FINAL_DIR)/in
+cp $(EQUIV_FINAL_GOLDEN) $(EQUIV_FINAL_DIR)/in/stage.v
+cp $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_DIR)/in/final.v
+sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(call equiv_quoted,$(EQUIV_LIBERTY))|" \
+  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" $(EQUIV_FINAL_JOB) > $(EQUIV_FINAL_DIR)/job.yaml
+cd "$$(realpath $(EQUIV_FINAL_DIR))" && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+  grep -h -E "Verdict|diagnosis" eqcheck.out || tail -20 eqcheck.out; \
+  sed -n 's/.*"clones": *\([0-9]*\).*/clock gate copies paired with their originals: \1/p' report.json; \
+  echo "equivalence of $(EQUIV_FINAL_NETLIST) with $(EQUIV_FINAL_GOLDEN): exit $$status"; exit $$status
+endef
