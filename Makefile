@@ -124,7 +124,7 @@ congestion-map: $(CONGESTION_REPORT)
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(SRAM_VIEWS)
-	rm -rf $(CI_DIR) $(PICTURE_DIR) $(SIM_DIR)
+	rm -rf $(CI_DIR) $(PICTURE_DIR) $(SIM_DIR) $(EQUIV_FINAL_DIR)
 	rm -f $(FLOW_WORK)/floorplan.*
 	find $(SYNTH_DIR) -maxdepth 1 -type f -delete
 
@@ -244,15 +244,27 @@ bench-check:
 
 ci: model-test bench-check bench-sim ci-flow equiv ci-early ci-check
 
+# FINAL NETLIST AGAINST THE CI STAGE
+# With scan_en and test_mode free, so that the proof takes in the scan paths and every copy of a regional clock
+# gate. EQUIV_FINAL_NETLIST names another netlist and EQUIV_FINAL_GOLDEN another netlist of the CI stage.
+.PHONY: equiv-final
+EQUIV_FINAL_NETLIST ?= $(RESULTS)/6_final.v
+EQUIV_FINAL_GOLDEN ?= $(CI_NETLIST)
+EQUIV_FINAL_DIR ?= $(BUILD)/equiv_final
+equiv-final: $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_GOLDEN) $(SRAM_VIEWS)/.done
+	$(EQUIVALENCE_FINAL)
+
 # SIGN-OFF
 # From a clean checkout: the layout to GDS, the whole sign-off run, then the project's own scripts on
-# the same layout, the simulations on its routed netlist. Every step runs even after a failure, and the
-# target fails if any step did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# the same layout, the proof of its final netlist against the CI stage and the simulations on its routed
+# netlist. Every step runs even after a failure, and the target fails if any step did. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) equiv-final || status=1; \
 	$(MAKE) scan-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) reset-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) clock-report || status=1; \

@@ -56,6 +56,10 @@ Closed:
   (eight chains); placement, clock trunk with gate copies at the taps, tree, routing, GDS.
 - The whole sign-off in both modes (R15), with the `scan_en` tree's slew and the clock insertion,
   which earlier runs missed, now met (R13, R14).
+- The final netlist, with the gate copies at the taps, is proved equal to the CI stage's netlist with
+  `scan_en` and `test_mode` free (`make equiv-final`, part of `make signoff`), so every copy's clock,
+  enable and test enable are in a proof. It passed on R15's netlists in run R17, but has not yet run
+  inside a whole `make signoff`. The CI stage's netlist is proved against the RTL in CI.
 
 Open (each in `signoff/pending` or listed here):
 - Utilization 41.6% by the synthesized netlist against the 46% target: the south band had to grow
@@ -67,8 +71,6 @@ Open (each in `signoff/pending` or listed here):
   can show at the ports under legal use, so no test catches them; they stay listed, not proved
   equivalent. The bench gap that R16 found (a capture between a change's boundary and its new
   schedule) is now covered in run `restart`.
-- The equivalence checker gives no answer on a netlist with the gate copies, so they are made after the CI stage,
-  whose netlist it proves; the final netlist rests on the sign-off's equivalence check.
 
 ## RTL freeze
 
@@ -105,7 +107,8 @@ placement, scan stitch) with its guards, the equivalence proof of that netlist a
 | `make synth` | synthesis and the cell count by module |
 | `make floorplan place check` | floorplan, detailed placement, floorplan and scan check |
 | `make cts route final` | clock trunk and tree, routing, final layout and GDS |
-| `make signoff` | the layout to GDS, the whole sign-off run, then the project's own scripts |
+| `make signoff` | the layout to GDS, the whole sign-off run, then the project's own scripts and proof |
+| `make equiv-final` | the final netlist against the CI stage's, with `scan_en` and `test_mode` free |
 | `make scan-sim reset-sim latency-check` | scan shift, four-state reset and routed latency simulations |
 | `make bench-sim` | the bench on the RTL in the four-state simulator |
 | `make clock-report` | insertion and skew by region at both corners, and the gated share |
