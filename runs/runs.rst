@@ -222,3 +222,14 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - not run
      - not run
      - the five survivors cannot show at the ports under legal use; bench unchanged, gap listed
+   * - R17
+     - 24c5a5d (R15's layout)
+     - final netlist proved against the CI stage, ``scan_en`` and ``test_mode`` free
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - the 95 gate copies and their test enables are proved equal to their originals; ``make
+       equiv-final`` joins ``make signoff``
