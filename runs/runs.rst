@@ -233,3 +233,14 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - not run
      - ``dclk`` and ``gclk`` miss both targets with OCV: insertion 3.676 ns, skew 0.884 ns less CRPR
        (3.501 and 0.609 midway); ``fclk``, gate enables and gated share pass
+   * - R18
+     - 24c5a5d (R15's layout)
+     - final netlist proved against the CI stage, ``scan_en`` and ``test_mode`` free
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - the 95 gate copies and their test enables are proved equal to their originals; ``make
+       equiv-final`` joins ``make signoff``
