@@ -28,7 +28,8 @@ proc ::output_net {inst} {
   return NULL
 }
 
-# Register clock pins below a net, through buffers and inverters only.
+# Register and SRAM clock pins below a net, through buffers and inverters only. The SRAMs' pins count as
+# sinks of their region like its registers.
 proc ::sinks_below {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -36,7 +37,7 @@ proc ::sinks_below {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
+    if {[is_clock_gate $inst]} {
       continue
     }
     if {[is_clock_buffer $inst]} {

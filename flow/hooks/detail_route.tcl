@@ -1,2 +1,3 @@
 source flow/stage.tcl
+source flow/eco.tcl
 write_stage_def 5_2_route
