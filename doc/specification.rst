@@ -585,7 +585,12 @@ change to ``rtl/``. From the freeze on, the coverage check runs in CI beside the
 mutants, and a change to the RTL needs a reason from a report, a review or a failing test, and then
 new runs of the bench, mutants, coverage, equivalence and the whole sign-off. Layout work after the
 freeze (the flow's constraints for ``scan_en``, clock gate copies at the taps) leaves the RTL as it
-is; each gate copy is proved equal in the netlist by the sign-off's equivalence check.
+is. The netlist of the CI stage, which still has the RTL's 36 gates, is proved equal to the RTL with
+``scan_en`` and ``test_mode`` held at 0. The final netlist is proved equal to the CI stage's netlist
+with ``scan_en`` and ``test_mode`` free (``make equiv-final``, part of ``make signoff``). In that proof
+each gate copy is paired with its original, and its clock, enable and test enable are compared with the
+original's; the proof assumes that a copy's latch powers up as its original's does. The scan paths,
+which the RTL does not have, are exercised by the scan shift simulation.
 
 The frozen outline:
 
