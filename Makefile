@@ -62,7 +62,7 @@ stage-%:
 CHECK_DEF ?= $(RESULTS)/3_place.def
 CHECK_STAGE ?= detailed
 check:
-	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) FLOORPLAN_PLAN=$(FLOW_WORK)/floorplan.tcl FLOW_CONFIG=flow/config.mk \
+	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) SYNTH_NETLIST=$(NETLIST) FLOORPLAN_PLAN=$(FLOW_WORK)/floorplan.tcl FLOW_CONFIG=flow/config.mk \
 	  TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	  SRAM_LEF=$(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl

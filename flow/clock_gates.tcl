@@ -11,6 +11,7 @@ source $::env(FLOORPLAN_PLAN)
 # tree below a gate spans more than one tap's area. Gates that share a tap stand in a small block beside
 # it, and detailed placement legalizes them.
 set clone_min 6
+set group_max 250
 set block_columns 6
 
 set block [ord::get_db_block]
@@ -93,6 +94,22 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       dict lappend merged [expr {$tap in $kept ? $tap : [nearest_tap $x $y $kept]}] $load
     }
   }
+  # A group of more than group_max loads is split west to east into equal parts, each with its own copy
+  # at the same tap, so that no tree below a gate needs more than two levels of buffers.
+  set parts {}
+  set part_tap {}
+  dict for {tap loads} $merged {
+    set count [expr {int(ceil([llength $loads] / double($group_max)))}]
+    set loads [lsort -real -index 1 $loads]
+    set size [expr {int(ceil([llength $loads] / double($count)))}]
+    for {set part 0} {$part < $count} {incr part} {
+      set name [expr {$part == 0 ? $tap : "${tap}_[expr {$part + 1}]"}]
+      dict set parts $name [lrange $loads [expr {$part * $size}] [expr {$part * $size + $size - 1}]]
+      dict set part_tap $name $tap
+    }
+  }
+  set merged $parts
+
   # The gate itself serves the largest group, and each other group gets a copy of its own.
   set order [lsort -decreasing -command [list apply {{groups a b} {
     expr {[llength [dict get $groups $a]] - [llength [dict get $groups $b]]}
@@ -122,9 +139,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       set sum_x [expr {$sum_x + [lindex $load 1]}]
       set sum_y [expr {$sum_y + [lindex $load 2]}]
     }
-    dict incr at_tap $tap
-    set slot [expr {[dict get $at_tap $tap] - 1}]
-    lassign [dict get $tap_place $tap] tap_x tap_y
+    set place_tap [dict get $part_tap $tap]
+    dict incr at_tap $place_tap
+    set slot [expr {[dict get $at_tap $place_tap] - 1}]
+    lassign [dict get $tap_place $place_tap] tap_x tap_y
     set width [[$inst getMaster] getWidth]
     set x [expr {round($tap_x * $dbu) + ($slot % $block_columns) * ($width + 4 * $site_w)}]
     set y [expr {round($tap_y * $dbu) + ($slot / $block_columns) * 2 * $row_h}]

@@ -118,7 +118,6 @@ foreach tap [dict get $::floorplan taps] {
   dict set taps [dict get $tap name] [list [dict get $tap x] [dict get $tap y]]
 }
 proc ::tap_x {taps name} { lindex [dict get $taps $name] 0 }
-set south_y [lindex [dict get $taps south_0] 1]
 set west_channel [expr {([tap_x $taps mid_0] + [tap_x $taps mid_1]) / 2.0}]
 set east_channel [expr {([tap_x $taps mid_2] + [tap_x $taps mid_3]) / 2.0}]
 
@@ -148,7 +147,17 @@ dict for {tap iterms} $ungated {
   lappend roots [$net getName]
 }
 
-# The branch buffers stand at the start of their wires, so that every leg from the hub is one stage.
+# The branch buffers stand at the start of their wires, so that every leg from the hub is one stage. The
+# south taps go to the west, centre and east legs by their side of the centre line.
+array set south_taps {west {} centre {} east {}}
+foreach tap [dict get $::floorplan taps] {
+  if {[dict get $tap band] ne "south"} {
+    continue
+  }
+  set offset [expr {[dict get $tap x] - $centre_x}]
+  set side [expr {$offset < -50.0 ? "west" : ($offset > 50.0 ? "east" : "centre")}]
+  lappend south_taps($side) [dict get $tap name]
+}
 set dclk_tree [list north $centre_x $north_y [list \
   [list mid_west [expr {$centre_x - 15.0}] $mid_y [list \
     [list north_west $west_channel [expr {$mid_y + 20.0}] {{tap north_0} {tap north_1}}] \
@@ -156,9 +165,9 @@ set dclk_tree [list north $centre_x $north_y [list \
   [list mid_east [expr {$centre_x + 15.0}] $mid_y [list \
     [list north_east $east_channel [expr {$mid_y + 20.0}] {{tap north_2} {tap north_3}}] \
     {tap mid_2} {tap mid_3}]] \
-  [list south $centre_x [expr {$mid_y - 2 * $row_h}] {{tap south_2}}] \
-  [list south_west [expr {$centre_x - 15.0}] [expr {$mid_y - 2 * $row_h}] {{tap south_0} {tap south_1}}] \
-  [list south_east [expr {$centre_x + 15.0}] [expr {$mid_y - 2 * $row_h}] {{tap south_3} {tap south_4}}]]]
+  [list south $centre_x [expr {$mid_y - 2 * $row_h}] [lmap tap $south_taps(centre) { list tap $tap }]] \
+  [list south_west [expr {$centre_x - 15.0}] [expr {$mid_y - 2 * $row_h}] [lmap tap $south_taps(west) { list tap $tap }]] \
+  [list south_east [expr {$centre_x + 15.0}] [expr {$mid_y - 2 * $row_h}] [lmap tap $south_taps(east) { list tap $tap }]]]]
 build_branch dclk $dclk_tree $dclk_net $tap_loads
 
 # FCLK: WEST EDGE TO THE DIE CENTRE, THEN WEST AND EAST TO THE THREE STAGES

@@ -23,16 +23,16 @@ DIE_MARGIN_Y = 4 * ROW_H
 COLUMNS = 4
 ROWS = 2
 COLUMN_GAP = 80.0
-NORTH_BAND = 110.0
-MID_CHANNEL = 200.0
-SOUTH_BAND_MIN = 531.0    # room for the crossbar columns, 46% utilization leaves about 380 um
+NORTH_BAND = 45.0         # write side of lanes 0 to 3, and the wires of lanes 4 to 7 to their channels
+MID_CHANNEL = 150.0
+SOUTH_BAND_MIN = 400.0
 END_MIN = 350.0
 HALO = 10.0               # keep-out ring around each SRAM, rows are cut inside it
 MOUTH = 20.0              # soft blockage reach beyond each end of a vertical channel
-SOUTH_TAPS = 5
 SAMPLE_SPAN = 2000.0
-STAGE_W = 120.0           # pass-through stage regions, each about four times the area of its 161 flops
-STAGE_H = 160.0
+TAP_REACH = 600.0
+STAGE_W = 160.0           # pass-through stage regions, each about four times the area of its 161 flops
+STAGE_H = 120.0
 
 # READ PATH
 BIT_COLUMNS = 4
@@ -51,6 +51,10 @@ def snap_down(value, pitch, offset=0.0):
 
 def snap_up(value, pitch, offset=0.0):
     return math.ceil((value - offset) / pitch - 1e-9) * pitch + offset
+
+
+def snap_nearest(value, pitch):
+    return round(value / pitch) * pitch
 
 
 def grid(value):
@@ -110,13 +114,12 @@ def main():
     core_area = (cell_area + macro_area) / UTILIZATION
 
     # CORE
-    height = math.sqrt(core_area / ASPECT)
-    width = core_area / height
+    # The outline follows the target alone, to the nearest row and site, and the field must fit in it.
+    height = snap_nearest(math.sqrt(core_area / ASPECT), ROW_H)
+    width = snap_nearest(math.sqrt(core_area * ASPECT), SITE_W)
     field_w = COLUMNS * macro_w + (COLUMNS - 1) * COLUMN_GAP
-    width = max(width, field_w + 2 * END_MIN)
-    height = max(height, NORTH_BAND + ROWS * macro_h + MID_CHANNEL + SOUTH_BAND_MIN + 2 * SRAM_TOP_PITCH)
-    width = snap_up(width, SITE_W)
-    height = snap_up(height, ROW_H)
+    if width < field_w + 2 * END_MIN:
+        raise SystemExit(f"core width {width:.2f} um leaves less than {END_MIN} um beside the SRAM field")
     core = [DIE_MARGIN_X, DIE_MARGIN_Y, DIE_MARGIN_X + width, DIE_MARGIN_Y + height]
     die = [0.0, 0.0, core[2] + DIE_MARGIN_X, core[3] + DIE_MARGIN_Y]
 
@@ -124,6 +127,8 @@ def main():
     north_top = snap_down(core[3] - NORTH_BAND, SRAM_TOP_PITCH, SRAM_TOP_OFFSET)
     south_top = snap_down(north_top - macro_h - MID_CHANNEL, SRAM_TOP_PITCH, SRAM_TOP_OFFSET)
     row_bottoms = [grid(north_top - macro_h), grid(south_top - macro_h)]
+    if row_bottoms[1] - core[1] < SOUTH_BAND_MIN:
+        raise SystemExit(f"south band of {row_bottoms[1] - core[1]:.1f} um, less than {SOUTH_BAND_MIN} um")
 
     # COLUMNS, CENTRED
     field_x0 = snap_down(core[0] + (width - field_w) / 2, SITE_W, core[0])
@@ -160,11 +165,6 @@ def main():
         taps.append({"name": f"north_{column}", "band": "north", "x": x,
                      "y": grid(sum(bands["north"]) / 2)})
         taps.append({"name": f"mid_{column}", "band": "mid", "x": x, "y": grid(sum(bands["mid"]) / 2)})
-    step = SAMPLE_SPAN / SOUTH_TAPS
-    for tap in range(SOUTH_TAPS):
-        taps.append({"name": f"south_{tap}", "band": "south",
-                     "x": grid(centre_x - SAMPLE_SPAN / 2 + (tap + 0.5) * step),
-                     "y": grid(bands["south"][1] - (bands["south"][1] - bands["south"][0]) / 3)})
 
     # PASS-THROUGH STAGES
     # The end stages stand in the margins next to the field and the middle one at the centre of the mid
@@ -203,6 +203,21 @@ def main():
             boxes.append(margin_boxes[0 if column == 0 else 1])
         columns.append({"column": column, "boxes": boxes})
         x0 += column_w
+
+    # SOUTH TAPS
+    # Taps stand in every region of the read path, west to east, at the centre of each column's box in
+    # the band (two, at its quarter points, where the box is wider than TAP_REACH), of the select box and
+    # of each margin box, so that no tree below a tap reaches far beyond its own region.
+    south_boxes = [columns[0]["boxes"][0], margin_boxes[0], columns[1]["boxes"][0], select,
+                   columns[2]["boxes"][0], columns[3]["boxes"][0], margin_boxes[1]]
+    south_taps = []
+    for box in south_boxes:
+        parts = 2 if box[2] - box[0] > TAP_REACH else 1
+        for part in range(parts):
+            south_taps.append((grid(box[0] + (box[2] - box[0]) * (2 * part + 1) / (2 * parts)),
+                               grid((box[1] + box[3]) / 2)))
+    for index, (x, y) in enumerate(sorted(south_taps)):
+        taps.append({"name": f"south_{index}", "band": "south", "x": x, "y": y})
 
     # CONTROL
     # The multiframe timer, the crossings and the register file stand in the east margin from the mid

@@ -1,5 +1,5 @@
 # INPUTS FROM THE ENVIRONMENT
-foreach name {CHECK_DEF FLOORPLAN_PLAN FLOW_CONFIG TECH_LEF CELL_LEF SRAM_LEF} {
+foreach name {CHECK_DEF SYNTH_NETLIST FLOORPLAN_PLAN FLOW_CONFIG TECH_LEF CELL_LEF SRAM_LEF} {
   if {![info exists env($name)] || ![file exists $env($name)]} {
     puts "FAIL setup: $name is not set or its file is missing"
     exit 1
@@ -31,23 +31,45 @@ proc ::um {value} {
 }
 
 # UTILIZATION AND OUTLINE
+# Utilization is the synthesized netlist's cells and SRAMs over the core, which may miss the target by
+# no more than one row of height and one site of width.
 set core [$block getCoreArea]
 set core_w [um [$core dx]]
 set core_h [um [$core dy]]
-set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
+set db [ord::get_db]
+set netlist_area 0.0
+set netlist_cells 0
+set netlist [open $env(SYNTH_NETLIST)]
+while {[gets $netlist line] >= 0} {
+  if {![regexp {^\s*(sky130_\w+)\s+\S+\s*\($} $line -> master_name]} {
+    continue
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    puts "FAIL setup: $master_name in the synthesized netlist has no LEF"
+    exit 1
+  }
+  set netlist_area [expr {$netlist_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr netlist_cells
+}
+close $netlist
+if {$netlist_cells == 0} {
+  puts "FAIL setup: no cell found in $env(SYNTH_NETLIST)"
+  exit 1
+}
+set site [[lindex [$block getRows] 0] getSite]
 set target [dict get $::floorplan utilization_target]
-set utilization [expr {$cell_area / ($core_w * $core_h)}]
-verdict utilization [expr {abs($utilization - $target) <= 0.04}] \
-  [format "%.1f%% of the core in cells, taps and macros (target %.0f%% at synthesis, 4 points allowed)" \
-    [expr {100 * $utilization}] [expr {100 * $target}]]
+set utilization [expr {$netlist_area / ($core_w * $core_h)}]
+set snapping [expr {$target * ([um [$site getHeight]] / $core_h + [um [$site getWidth]] / $core_w)}]
+verdict utilization [expr {abs($utilization - $target) <= $snapping}] \
+  [format "%.2f%% of the core in the synthesized netlist's %d cells and SRAMs (target %.0f%%, %.2f points of snapping allowed)" \
+    [expr {100 * $utilization}] $netlist_cells [expr {100 * $target}] [expr {100 * $snapping}]]
 verdict outline [expr {$core_w > $core_h && abs($core_w / $core_h - 2.0) <= 0.2}] \
   [format "core %.1f x %.1f um, %.2f:1" $core_w $core_h [expr {$core_w / $core_h}]]
 
