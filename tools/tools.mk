@@ -13,11 +13,12 @@ SYNTH_NOTES = grep -h "FLOW-040"
 # to other tools. The synthesis results are marked old, or the flow would rerun every stage on each call.
 LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 8
-# laypnr's placer draws its start from PNR_SEED; the pinned draw is 1, and floorplans are judged on others too.
-LAYOUT_SEED ?= 1
+# The placer's own start is the pinned one; LAYOUT_SEED=N gives laypnr's placer another draw, on which
+# floorplans are judged too.
+LAYOUT_SEED ?=
 LAYOUT_RESULTS = $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
-LAYOUT = PNR_SEED=$(LAYOUT_SEED) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  SYNTH_NETLIST_FILES=$(NETLIST) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  $(if $(LAYOUT_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(LAYOUT_SEED)") SYNTH_NETLIST_FILES=$(NETLIST) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # Tree options of laypnr's own: no tree is delayed for hold, since the trunk balances the regions by measured
