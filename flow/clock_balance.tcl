@@ -112,15 +112,20 @@ proc ::measure_regions {} {
 
 # PADDING BY MEASURED DELAY
 # Each round pads every region short of the latest one in its clock with the largest delay cell that fits
-# the gap, then measures again, so the cells' delays need only be roughly known beforehand.
+# the gap, then measures again, so the cells' delays need only be roughly known beforehand. The targets
+# are the latest regions of the first round and stay fixed: a region that a cell takes past its target
+# is left there, because raising the target to it padded every other region again and again (about 380
+# cells in trial A2).
 set padded 0
+set targets {}
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set regions [measure_regions]
-  set targets {}
-  dict for {name region} $regions {
-    lassign $region group mean
-    if {![dict exists $targets $group] || $mean > [dict get $targets $group]} {
-      dict set targets $group $mean
+  if {$round == 1} {
+    dict for {name region} $regions {
+      lassign $region group mean
+      if {![dict exists $targets $group] || $mean > [dict get $targets $group]} {
+        dict set targets $group $mean
+      }
     }
   }
   set inserted 0
