@@ -148,7 +148,10 @@ dict for {tap iterms} $ungated {
 }
 
 # The branch buffers stand at the start of their wires, so that every leg from the hub is one stage. The
-# south taps go to the west, centre and east legs by their side of the centre line.
+# south taps go to the west, centre and east legs by their side of the centre line. The west and east legs
+# each run down to two buffers in the band, one for the outer and one for the inner half of their taps:
+# a single buffer for all of them left 1.0 ns of slew on the leg and made its regions 0.4 ns later than
+# the others after routing (trial A2), which the balance then padded everywhere else.
 array set south_taps {west {} centre {} east {}}
 foreach tap [dict get $::floorplan taps] {
   if {[dict get $tap band] ne "south"} {
@@ -156,8 +159,29 @@ foreach tap [dict get $::floorplan taps] {
   }
   set offset [expr {[dict get $tap x] - $centre_x}]
   set side [expr {$offset < -50.0 ? "west" : ($offset > 50.0 ? "east" : "centre")}]
-  lappend south_taps($side) [dict get $tap name]
+  lappend south_taps($side) [list [dict get $tap name] [dict get $tap x] [dict get $tap y]]
 }
+
+proc ::band_buffers {side taps} {
+  set xs [lmap tap $taps { lindex $tap 1 }]
+  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set halves {outer {} inner {}}
+  foreach tap $taps {
+    set outer [expr {$side eq "west" ? [lindex $tap 1] < $middle : [lindex $tap 1] > $middle}]
+    dict lappend halves [expr {$outer ? "outer" : "inner"}] $tap
+  }
+  set nodes {}
+  dict for {half members} $halves {
+    if {![llength $members]} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap tap $members { lindex $tap 1 }]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap tap $members { lindex $tap 2 }]] / [llength $members]}]
+    lappend nodes [list south_${side}_$half $x $y [lmap tap $members { list tap [lindex $tap 0] }]]
+  }
+  return $nodes
+}
+
 set dclk_tree [list north $centre_x $north_y [list \
   [list mid_west [expr {$centre_x - 15.0}] $mid_y [list \
     [list north_west $west_channel [expr {$mid_y + 20.0}] {{tap north_0} {tap north_1}}] \
@@ -165,9 +189,9 @@ set dclk_tree [list north $centre_x $north_y [list \
   [list mid_east [expr {$centre_x + 15.0}] $mid_y [list \
     [list north_east $east_channel [expr {$mid_y + 20.0}] {{tap north_2} {tap north_3}}] \
     {tap mid_2} {tap mid_3}]] \
-  [list south $centre_x [expr {$mid_y - 2 * $row_h}] [lmap tap $south_taps(centre) { list tap $tap }]] \
-  [list south_west [expr {$centre_x - 15.0}] [expr {$mid_y - 2 * $row_h}] [lmap tap $south_taps(west) { list tap $tap }]] \
-  [list south_east [expr {$centre_x + 15.0}] [expr {$mid_y - 2 * $row_h}] [lmap tap $south_taps(east) { list tap $tap }]]]]
+  [list south $centre_x [expr {$mid_y - 2 * $row_h}] [lmap tap $south_taps(centre) { list tap [lindex $tap 0] }]] \
+  [list south_west [expr {$centre_x - 15.0}] [expr {$mid_y - 2 * $row_h}] [band_buffers west $south_taps(west)]] \
+  [list south_east [expr {$centre_x + 15.0}] [expr {$mid_y - 2 * $row_h}] [band_buffers east $south_taps(east)]]]]
 build_branch dclk $dclk_tree $dclk_net $tap_loads
 
 # FCLK: WEST EDGE TO THE DIE CENTRE, THEN WEST AND EAST TO THE THREE STAGES

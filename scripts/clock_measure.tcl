@@ -123,6 +123,11 @@ proc ::walk_net {driver_name net sense region trunk levels group} {
     set name [get_full_name $pin]
     set cell [get_cells -of_objects $pin]
     set cell_name [get_full_name $cell]
+    # The router's antenna diodes load a clock net and clock nothing.
+    if {[string match *__diode_* [get_property $cell ref_name]] && \
+        ![llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} {
+      continue
+    }
     add_node $name $driver_name [arrivals $pin $sense]
     set kind [cell_kind $cell]
     if {[dict exists $::registers $name] || $kind eq "macro"} {
