@@ -161,11 +161,71 @@ Changes after the reviews
 
 The split of the read path into four bit columns, each with its own copy of the select registers,
 followed from the global-route overflow of run R4, not from a review. It keeps the function, the
-latency and the candidate lists, and the bench and the frame-path checks pass on it. It has not had a
-review of its own yet.
+latency and the candidate lists, and the bench and the frame-path checks pass on it. Since the bit
+columns, one lane or south-band gate reaches registers across the whole die, so the trees below the
+gates grew to 2.7 ns and the insertion missed 3.5 ns (runs R11 to R13a). The layout now copies each
+gate to every tap that holds six or more of its registers, which is the rule of DR8 applied after
+placement; the RTL keeps its 36 gates.
 
-Since the bit columns, one lane or south-band gate reaches registers across the whole die, so the
-trees below the gates grew to 2.7 ns and the insertion missed 3.5 ns (runs R11 to R13a). The layout
-now copies each gate to every tap that holds six or more of its registers, which is the rule of DR8
-applied after placement; the RTL keeps its 36 gates. This change has not had a review of its own
-either.
+Review of the bit columns and gate copies
+-----------------------------------------
+
+Both changes were reviewed once, on the same basis as the plan, with the requirements, the
+specification, the clock scripts and runs R6 to R16, and nothing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR1
+     - The clock report took each register's arrival midway between early and late, which removes
+       OCV: R15's 3.363 ns is about 3.53 ns late-derated, and the skew late minus early less the
+       common path about 0.71 to 0.81 ns. SRAM clock pins were left out of the balance, and both
+       corners read one extraction.
+     - serious
+     - The clock report judges insertion as the latest late-derated arrival and skew as the largest
+       late-minus-early pair over every sink of ``dclk`` and ``gclk`` less the timer's common-path
+       pessimism, with the SRAM clock pins as regions, on the sign-off's maximum-RC extraction at ss
+       and minimum-RC extraction at ff; the balance counts the SRAM pins. Until met, the targets
+       stand in ``signoff/pending`` with their OCV figures.
+     - run R17 (R15's layout: 3.676 and 0.884 ns), the clock report in ``make signoff`` (run R21)
+   * - LR2
+     - The five south taps covered only the sample span, so columns 0 and 3 and the margin boxes had
+       no tap, and with no cap taps 0, 2 and 4 took 415 to 479 registers of one gate.
+     - serious
+     - South taps at the centre of every read-path region (two in each wide inner column, one in
+       each margin box), and a gate's group at one tap split into copies of at most 250 registers.
+     - runs R19 and R20 (clock report regions table)
+   * - LR3
+     - The floorplan check passed utilization within four points of 46% on the placed layout.
+     - minor
+     - It judges the synthesized netlist's cells and SRAMs over the core against 46%, within one row
+       and one site; the limits also bound the die area.
+     - run R19 (fails on R15's floorplan at 41.63%, passes at 46.03%); CI
+   * - LR4
+     - The bit columns were said to use up the cell ceiling (67,401 of 68,000).
+     - wrong
+     - None: the limits' cells figure is the planned size, and the sign-off allows the synthesized
+       netlist 1.5 times it.
+     - sign-off ``size`` check
+   * - LR5
+     - The kept floorplan routed on some placer draws only (R10: 2,970 and 2,648 tracks on two draws,
+       19,530 and 17,681 on two others).
+     - minor
+     - A floorplan is accepted only when global routing converges on the pinned draw and on two
+       others, and detailed routing ends clean on each.
+     - run R19 (A2b on three draws)
+   * - LR6
+     - The gate copies were made after the CI stage, and the final netlist's proof held ``scan_en``
+       and ``test_mode`` at 0, so the copies' test enables were in no proof; the specification said
+       each copy was proved equal.
+     - minor
+     - The final netlist is proved against the CI stage's with ``scan_en`` and ``test_mode`` free
+       (``make equiv-final`` in ``make signoff``), each copy paired with its original; the
+       specification says so.
+     - run R18, and ``make signoff`` (run R21)

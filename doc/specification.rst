@@ -456,24 +456,28 @@ the size planned from then on.
 Floorplan
 ---------
 
-The core is a rectangle with its long edges north and south, sized from the synthesized netlist. The
-target is 46% utilization, counting standard cells and macros over the core. At that size the two
-crossbars did not route on met1 to met4 (runs R4 and R6), so the south band was raised until global
-routing had no crowded edge, and the core now stands at 41.6% by the netlist (44.8% placed) and
-1.81:1 (run R10). North to south:
+The core is a rectangle with its long edges north and south, sized from the synthesized netlist at
+46% utilization, counting standard cells and macros over the core, and 2:1, each side taken to the
+nearest row or site: 2,988.62 x 1,493.28 um, 46.03% (run R19). The die adds about 10 um on every side
+(3,008.86 x 1,515.04 um, 4,558,544 um2, within the 4,561,000 um2 of the limits). North to south:
 
-- North band (about 115 um): lane pins and lane input registers above their SRAM column, the SYSREF
-  register at the centre.
+- North band (47.5 um): lane pins and lane input registers above their SRAM column, the SYSREF
+  register at the centre, and the write wires of lanes 4 to 7 on their way to the channels.
 - North row of four SRAMs, mirrored so that writes enter from the north and reads leave south.
-- Mid channel of at least 200 um: the pass-through bus and its middle stage, read registers of lanes 0
-  to 3, write wires of lanes 4 to 7.
+- Mid channel (154.5 um): the pass-through bus and its middle stage, read registers of lanes 0 to 3,
+  write wires of lanes 4 to 7.
 - South row of four SRAMs, mirrored the same way.
-- South band (about 538 um): read registers of lanes 4 to 7, staging, the four bit columns side by
-  side with the select generator between columns 1 and 2, the gap gates, and the output registers at
-  the sample pins. The outer two columns also take the west and east margins beside the south SRAM
-  row, and every column gets the same area.
+- South band (496.3 um): read registers of lanes 4 to 7, staging, the four bit columns side by side
+  with the select generator between columns 1 and 2, the gap gates, and the output registers at the
+  sample pins. The outer two columns also take the west and east margins beside the south SRAM row,
+  and every column gets the same area.
 - West margin: the first pass-through stage and the scan pins. East margin: the last pass-through
   stage, APB, and from the mid channel up the multiframe timer, the crossings and the register file.
+
+The crossbars route in the thinner south band because the met4 straps stand 108.56 um apart (see
+"Power grid and scan") and the global router holds back 0.30 of met1 and met2 for pin access. Other
+arrangements were judged at global routing on three placer draws, among them one with the south row
+turned to read north into a single band between the rows, which needed 21% more wire (run R19).
 
 The sample pins lie along the middle 2,000 um of the south edge, grouped by bit column (column *k*
 holds bit *k* of every output nibble) and in slot order within each group. The outer columns take
@@ -542,8 +546,11 @@ the ``dclk`` registers behind a gate.
 Power grid and scan
 -------------------
 
-The grid uses met1 rails, met4 straps running north to south outside the macros and met5 straps
-running east to west over everything, joined to each SRAM's supply pins. The block is fed at its met5
+The grid uses met1 rails, met4 straps running north to south outside the macros every 108.56 um, and
+met5 straps running east to west over everything every 27.2 um, joined to each SRAM's supply pins.
+Each met4 strap joins every rail by a via stack that blocks met2 and met3 tracks, so the straps stand
+four times further apart than the met5 straps; the rails between them carry a row's current over at
+most 54 um and drop far less than a millivolt. The block is fed at its met5
 pins on the west and east edges. Static IR drop must stay within 2.5% of the supply on each rail, with
 5 mW for each SRAM on top of its Liberty power. Signals use met1 to met4.
 
