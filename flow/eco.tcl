@@ -14,7 +14,7 @@ proc ::eco_violations {} {
   foreach {check delay corner} {setup max slow hold min fast} {
     set failing [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
       -slack_max 0 -corner $corner]
-    set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner] 0] slack]
+    set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0] slack]
     dict set counts $check [list [llength $failing] $worst]
   }
   dict set counts slew [list [sta::max_slew_violation_count] 0.0]
