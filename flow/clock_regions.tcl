@@ -185,12 +185,35 @@ set ::clock_delay_count 0
 # Takes every delay cell out of the tree, its loads back onto its input net.
 proc ::remove_pads {} {
   set block [ord::get_db_block]
-  set removed 0
+  set pads {}
   foreach inst [$block getInsts] {
-    if {![string match clock_delay_* [$inst getName]]} {
-      continue
+    if {[string match clock_delay_* [$inst getName]]} {
+      lappend pads $inst
     }
-    unset_dont_touch [get_cells [$inst getName]]
+  }
+  # The pads, their nets and the trunk cells that they feed are held; the hold is lifted for the edit.
+  set held {}
+  foreach inst $pads {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held net [$net getName]
+      }
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load_inst isDoNotTouch]} {
+          $load_inst setDoNotTouch 0
+          lappend held inst [$load_inst getName]
+        }
+      }
+    }
+  }
+  set removed 0
+  foreach inst $pads {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
     foreach iterm [$output getITerms] {
@@ -202,6 +225,12 @@ proc ::remove_pads {} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
     incr removed
+  }
+  foreach {kind name} $held {
+    set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+    if {$object ne "NULL"} {
+      $object setDoNotTouch 1
+    }
   }
   return $removed
 }
