@@ -2,6 +2,7 @@
 # A region starts at a regional gate, at the buffer of an ungated group or at the last trunk buffer of a
 # clock that has no gates (the fclk legs). Its delay is set at the input of that cell.
 set ::balance_rounds 8
+set ::balance_tolerance 0.05
 
 # DELAY CELLS
 # Each delay is the mean of that cell in front of a gate at ss on the routed layout of R20 (0.15, 0.40,
@@ -87,7 +88,9 @@ proc ::slow_latency {pin_name} {
 
 # {root {clock mean sinks input_pin}} for every region with registers.
 proc ::measure_regions {estimate} {
-  estimate_parasitics $estimate
+  if {$estimate ne "-extracted"} {
+    estimate_parasitics $estimate
+  }
   set regions {}
   foreach root [region_roots] {
     set sinks [sinks_below [output_net $root]]
@@ -113,36 +116,84 @@ proc ::measure_regions {estimate} {
 }
 
 # PADDING BY MEASURED DELAY
-# Each round pads every region short of the latest one in its clock with the delay cell that comes nearest
-# to the gap, if that is closer than no cell, then measures again, so the cells' delays need only be
-# roughly known beforehand. The targets are the latest regions of the first round and stay fixed: a
-# region that a cell takes past its target is left there, because raising the target to it padded every
-# other region again and again (about 380 cells in trial A2).
-proc ::pad_regions {estimate} {
+# Each round pads every region short of the latest one in its clock with the largest delay cell that fits
+# the gap within the tolerance, shortens every region that a pad took past it, then measures again, so
+# the cells' delays need only be roughly known beforehand. A region that was shortened is not padded
+# again. The targets are the latest regions of the first round and stay fixed, because raising a target
+# to every region that a cell took past it padded all the others again and again (about 380 cells in
+# trial A2).
+# A region's arrival without the delay cells in front of it: its mean less the delay from the input of
+# the first cell of that chain to the region's root.
+proc ::unpadded_mean {pin mean} {
+  set block [ord::get_db_block]
+  lassign [split $pin /] inst_name term_name
+  set input $pin
+  set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+  while {1} {
+    set pad {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clock_delay_* [[$iterm getInst] getName]]} {
+        set pad [$iterm getInst]
+      }
+    }
+    if {$pad eq {}} {
+      break
+    }
+    set input "[$pad getName]/A"
+    set net [[$pad findITerm A] getNet]
+  }
+  if {$input eq $pin} {
+    return $mean
+  }
+  expr {$mean - ([lindex [slow_latency $pin] 1] - [lindex [slow_latency $input] 1])}
+}
+
+# With the rule "latest" the targets are the latest regions of the first round; with "unpadded" they are
+# the latest arrivals that the regions would have without their delay cells, so that padded regions past
+# them are shortened too.
+proc ::pad_regions {estimate {rule latest}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set padded 0
   set targets {}
+  set settled {}
   for {set round 1} {$round <= $::balance_rounds} {incr round} {
     set regions [measure_regions $estimate]
     if {$round == 1} {
       dict for {name region} $regions {
-        lassign $region group mean
+        lassign $region group mean count pin
+        if {$rule eq "unpadded"} {
+          set mean [unpadded_mean $pin $mean]
+        }
         if {![dict exists $targets $group] || $mean > [dict get $targets $group]} {
           dict set targets $group $mean
         }
       }
+      dict for {group target} $targets {
+        puts [format "clock balance target of %s: %.3f ns" $group $target]
+      }
     }
     set inserted 0
+    set shortened 0
     dict for {name region} $regions {
       lassign $region group mean count pin
       set gap [expr {[dict get $targets $group] - $mean}]
+      if {$gap < -$::balance_tolerance} {
+        if {[shorten_region $pin]} {
+          incr shortened
+          if {$rule eq "latest"} {
+            dict set settled $name 1
+          }
+        }
+        continue
+      }
+      if {[dict exists $settled $name]} {
+        continue
+      }
       set choice {}
-      set best $gap
       foreach {cell delay} $::delay_cells {
-        if {abs($gap - $delay) < $best} {
+        if {$delay <= $gap + $::balance_tolerance} {
           set choice $cell
-          set best [expr {abs($gap - $delay)}]
         }
       }
       if {$choice eq {}} {
@@ -172,67 +223,102 @@ proc ::pad_regions {estimate} {
       incr padded
       incr inserted
     }
-    puts "clock balance round $round: [dict size $regions] regions, $inserted delay cells"
-    if {!$inserted} {
+    puts "clock balance round $round: [dict size $regions] regions, $inserted delay cells, $shortened shortened"
+    incr padded $shortened
+    if {!$inserted && !$shortened} {
       break
     }
   }
   return $padded
 }
 set ::clock_delay_count 0
+set ::touched_nets {}
 
 # PADS OFF
-# Takes every delay cell out of the tree, its loads back onto its input net.
-proc ::remove_pads {} {
+# A delay cell comes out with its loads back on its input net. The cell, its nets and the trunk cells
+# that they reach are held, so the hold is lifted for the edit and put back on what remains.
+proc ::remove_pad {inst} {
   set block [ord::get_db_block]
-  set pads {}
-  foreach inst [$block getInsts] {
-    if {[string match clock_delay_* [$inst getName]]} {
-      lappend pads $inst
-    }
-  }
-  # The pads, their nets and the trunk cells that they feed are held; the hold is lifted for the edit.
   set held {}
-  foreach inst $pads {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        lappend held net [$net getName]
-      }
-      foreach load [$net getITerms] {
-        set load_inst [$load getInst]
-        if {[$load_inst isDoNotTouch]} {
-          $load_inst setDoNotTouch 0
-          lappend held inst [$load_inst getName]
-        }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held net [$net getName]
+    }
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {[$load_inst isDoNotTouch]} {
+        $load_inst setDoNotTouch 0
+        lappend held inst [$load_inst getName]
       }
     }
   }
-  set removed 0
-  foreach inst $pads {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input
-      }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  lappend ::touched_nets [$input getName]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr removed
   }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
   foreach {kind name} $held {
     set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
     if {$object ne "NULL"} {
       $object setDoNotTouch 1
     }
   }
-  return $removed
+}
+
+proc ::remove_pads {} {
+  set pads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_delay_* [$inst getName]]} {
+      lappend pads $inst
+    }
+  }
+  foreach inst $pads {
+    remove_pad $inst
+  }
+  return [llength $pads]
+}
+
+# A region past its target by more than the tolerance gets a smaller cell in place of the pad in front
+# of it, or loses that pad if it is the smallest. Returns 1 if anything changed.
+proc ::shorten_region {pin} {
+  set block [ord::get_db_block]
+  lassign [split $pin /] inst_name term_name
+  set iterm [[$block findInst $inst_name] findITerm $term_name]
+  set pad {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isOutputSignal] && [string match clock_delay_* [[$load getInst] getName]]} {
+      set pad [$load getInst]
+    }
+  }
+  if {$pad eq {}} {
+    return 0
+  }
+  set smaller {}
+  foreach {cell delay} $::delay_cells {
+    if {$cell eq [[$pad getMaster] getName]} {
+      break
+    }
+    set smaller $cell
+  }
+  if {$smaller eq {}} {
+    remove_pad $pad
+  } else {
+    $pad setDoNotTouch 0
+    $pad swapMaster [[ord::get_db] findMaster $smaller]
+    $pad setDoNotTouch 1
+  }
+  return 1
 }
 
 # LATENCY BY REGION

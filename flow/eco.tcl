@@ -1,10 +1,11 @@
 # ECO ON THE ROUTED DATABASE
-# Runs after detailed routing on every build. The routed wires are extracted, and only a layout with a
-# setup, hold, slew, capacitance or fanout violation at either corner is changed: repair on the extracted
-# wires, legalization of the new and resized cells alone, then routing of the nets they touch. A clean
-# layout leaves the stage as it came.
+# Runs after detailed routing on every build. The routed wires are extracted, the clock regions are
+# balanced on them, and a layout with a setup, hold, slew, capacitance or fanout violation at either
+# corner is repaired on them. Each change is legalized alone and only the nets it touches are routed
+# again. A layout whose regions are balanced and whose timing is clean leaves the stage as it came.
 set block [ord::get_db_block]
 set eco_rounds 2
+set eco_clock_rounds 2
 set eco_slew_margin 20
 set eco_hold_margin 0.05
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
@@ -60,23 +61,11 @@ proc ::eco_print {report label counts} {
   puts "eco: $line"
 }
 
-eco_extract
-set counts [eco_violations]
-eco_print $report before $counts
-
-set round 0
-while {[eco_total $counts] > 0 && $round < $eco_rounds} {
-  incr round
-  set before [eco_snapshot]
-
-  # REPAIR ON EXTRACTED WIRES
-  global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  repair_timing -hold_margin $eco_hold_margin
-
-  # LEGALIZE ONLY WHAT CHANGED
-  # Unchanged cells are locked, so that the legalizer moves only new and resized cells and their wires
-  # stay valid.
+# LEGALIZE ONLY WHAT CHANGED, ROUTE WHAT IT TOUCHED
+# Unchanged cells are locked, so that the legalizer moves only new and resized cells and the other
+# wires stay valid. The nets of changed cells, and the nets that lost a cell, are routed again.
+proc ::eco_commit {before extra_nets} {
+  set block [ord::get_db_block]
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -93,8 +82,6 @@ while {[eco_total $counts] > 0 && $round < $eco_rounds} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-
-  # REROUTE THE TOUCHED NETS
   set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -102,6 +89,12 @@ while {[eco_total $counts] > 0 && $round < $eco_rounds} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set nets [$net getName] $net
       }
+    }
+  }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
     }
   }
   dict for {name net} $nets {
@@ -112,14 +105,53 @@ while {[eco_total $counts] > 0 && $round < $eco_rounds} {
   }
   global_route -end_incremental
   detailed_route {*}$::all_args
-  puts $report [format "round %d: %d cells new or changed, %d nets routed again" $round [llength $changed] \
-    [dict size $nets]]
+  return [list [llength $changed] [dict size $nets]]
+}
+
+eco_extract
+
+# CLOCK REGIONS ON EXTRACTED WIRES
+# The balance before routing works on estimated wires, and after routing its regions were up to 0.35 ns
+# apart (run R20). Here each region is measured on the extraction, the targets are the latest arrivals
+# that the regions would have without their delay cells, and the cells are swapped, removed or added to
+# meet them.
+source flow/clock_regions.tcl
+for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
+  set before [eco_snapshot]
+  set ::touched_nets {}
+  global_route -start_incremental
+  set changes [pad_regions -extracted unpadded]
+  if {!$changes} {
+    global_route -end_incremental
+    puts $report "clock round $round: every region within [format %.2f $::balance_tolerance] ns of its target"
+    break
+  }
+  lassign [eco_commit $before $::touched_nets] cells nets
+  puts $report [format "clock round %d: %d delay cells added, swapped or removed, %d cells new or changed, %d nets routed again" \
+    $round $changes $cells $nets]
+  eco_extract
+}
+
+set counts [eco_violations]
+eco_print $report before $counts
+
+set round 0
+while {[eco_total $counts] > 0 && $round < $eco_rounds} {
+  incr round
+  set before [eco_snapshot]
+
+  # REPAIR ON EXTRACTED WIRES
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  repair_timing -hold_margin $eco_hold_margin
+  lassign [eco_commit $before {}] cells nets
+  puts $report [format "round %d: %d cells new or changed, %d nets routed again" $round $cells $nets]
 
   eco_extract
   set counts [eco_violations]
   eco_print $report after $counts
 }
 if {$round == 0} {
-  puts $report "no violation: the layout is unchanged"
+  puts $report "no violation: nothing repaired"
 }
 close $report

@@ -4,17 +4,12 @@ source flow/stage.tcl
 # The margin leaves room for the wires that detailed routing adds to each net.
 repair_antennas -iterations 5 -ratio_margin 30
 
-# CLOCK BALANCE, SLEW AFTER THE ANTENNA REPEATERS
-# The clock regions are balanced again on the global routes (flow/clock_rebalance.tcl), and timing is
-# repaired for the new arrivals. The router mends antennas with repeaters as well as diodes, after the
-# flow's last repair, and a repeater at the far end of a long wire left its input over the slew limit
-# (run R14a: 1.501 ns against 1.5). Repair runs once more on global-route parasitics, and the nets that
-# these steps change are routed again.
+# SLEW AFTER THE ANTENNA REPEATERS
+# The router mends antennas with repeaters as well as diodes, after the flow's last repair, and a
+# repeater at the far end of a long wire left its input over the slew limit (run R14a: 1.501 ns against
+# 1.5). Repair runs once more on global-route parasitics, and the nets that it changes are routed again.
 estimate_parasitics -global_routing
 global_route -start_incremental
-source flow/clock_rebalance.tcl
-estimate_parasitics -global_routing
-repair_timing_helper
 repair_design_helper
 detailed_placement
 global_route -end_incremental
