@@ -494,19 +494,23 @@ Clock trunk
 -----------
 
 ``dclk`` enters at the north centre and runs down the central channel to the middle of the mid
-channel, where an H-tree reaches a tap level in each band: one tap per SRAM column in the north band
-and the mid channel, and five taps across the south band. Regional gates
-(``sky130_fd_sc_hd__sdlclkp_4``) sit at the taps, and trees are built only below them. A region covers
-one tap's neighbourhood, holds at most about 250 registers and is at most two buffer levels deep below
-its gate. A function spread over the south band gets one gate at each south tap, all driven by one
-enable. The layout applies this to every gate: before the trunk is built it groups a gate's registers
-by their nearest tap and clones the gate once for each further tap that holds at least six of them
-(smaller groups join the nearest tap that has a copy). Every copy takes the gate's clock, enable and
-test enable and drives one tap's neighbourhood. Since the read path was split into bit columns, the
-lane and south-band gates reach registers across the whole die, and the 36 gates of the RTL stand as
-131 gates at the taps (run R14b). The bit-column gates at south taps 0, 2 and 4 hold 415 to 479
-registers each, above the 250 planned, and their trees take up to 1.6 ns; the clock targets are met
-with them (run R14b).
+channel, where the trunk splits west, east and south. Each north and mid tap stands at an SRAM
+column. In the south band a tap stands at the centre of every region of the read path: each column's
+box (two, at its quarter points, in the wide inner columns), the select box and each margin box, nine
+in all. The west and east south legs each run down to two buffers in the band, one for the outer and
+one for the inner half of their taps. Regional gates (``sky130_fd_sc_hd__sdlclkp_4``) sit at the taps,
+and trees are built only below them. A region covers one tap's neighbourhood, holds at most 250
+registers and is at most two buffer levels deep below its gate. The layout applies this to every gate:
+before the trunk is built it groups a gate's registers by their nearest tap and clones the gate once
+for each further tap that holds at least six of them (smaller groups join the nearest tap that has a
+copy), and a group of more than 250 is split west to east into parts with a copy each. Every copy
+takes the gate's clock, enable and test enable and drives one part. The 36 gates of the RTL stand as
+155 gates at the taps (run R20).
+
+The regions are balanced in two places. After the tree is built, each region short of the latest one
+gets delay cells in front of its gate on placement estimates. After detailed routing the ECO stage
+measures every region on the extraction, sets the target at the latest arrival that a region would
+have without its delay cells, and swaps, removes or adds delay cells to meet it within 0.05 ns.
 
 .. list-table::
    :header-rows: 1
@@ -527,10 +531,10 @@ with them (run R14b).
      - 2
      - link running; L > 4 for the upper half
    * - Bit columns and select generator
-     - 5, one per south tap: one column each at taps 0, 1, 3 and 4, the select generator at tap 2
+     - 5 in the RTL: one for each column and one for the select generator
      - link running
    * - Output (``gclk``)
-     - 5 gap gates, one per south tap
+     - 5 gap gates in the RTL
      - gap enable, registered a cycle ahead
    * - Control (LMFC, schedule, crossings)
      - none
@@ -539,8 +543,10 @@ with them (run R14b).
 Each enable comes straight from a register, because the gates see the tap's early clock while their
 enables leave late leaves. ``fclk`` enters on the west edge at the mid-channel height and runs to the
 die centre before it splits west and east, so the three stages are balanced. ``pclk`` has a small
-tree in the east margin. Budgets at ss, 1.60 V, 100 C: ``dclk`` and ``gclk`` insertion at most 3.5 ns
-and skew at most 0.6 ns across all regions together, ``fclk`` 3.0 ns and 0.5 ns, and at least 85% of
+tree in the east margin. Budgets at ss, 1.60 V, 100 C, with OCV: ``dclk`` and ``gclk`` insertion at
+most 3.5 ns, taken as the latest late-derated arrival at any sink, and skew at most 0.6 ns, taken as the
+largest late-minus-early difference over every sink of both clocks together (the SRAM clock pins
+included) less the common-path pessimism; ``fclk`` 3.0 ns and 0.5 ns the same way; and at least 85% of
 the ``dclk`` registers behind a gate.
 
 Power grid and scan
@@ -599,7 +605,7 @@ each gate copy is paired with its original, and its clock, enable and test enabl
 original's; the proof assumes that a copy's latch powers up as its original's does. The scan paths,
 which the RTL does not have, are exercised by the scan shift simulation.
 
-The frozen outline:
+The outline, sized from the frozen netlist (run R19):
 
 .. list-table::
    :header-rows: 1
@@ -607,9 +613,8 @@ The frozen outline:
    * - Item
      - Value
    * - Die
-     - 3,008.86 x 1,672.80 um, 5.033 mm2
+     - 3,008.86 x 1,515.04 um, 4.559 mm2
    * - Core
-     - 2,988.62 x 1,651.04 um, 4.934 mm2, 1.81:1, long edges north and south
+     - 2,988.62 x 1,493.28 um, 4.463 mm2, 2.00:1, long edges north and south
    * - Utilization by the synthesized netlist
-     - 41.6%: 528,344 um2 of cells and 1,525,700 um2 of SRAMs (the 46% target is missed, see the
-       status in the README)
+     - 46.03%: 528,344 um2 of cells and 1,525,700 um2 of SRAMs

@@ -65,6 +65,11 @@ export POST_GLOBAL_ROUTE_TCL = flow/hooks/global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = flow/hooks/detail_route.tcl
+
+# ECO
+# The ECO stage times the slow corner on the kit's maximum RC and the fast corner on its minimum.
+export ECO_RC_MAX = $(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ECO_RC_MIN = $(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export POST_FILLCELL_TCL = flow/hooks/fill.tcl
 
 # FINAL LAYOUT

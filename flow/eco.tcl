@@ -24,12 +24,19 @@ proc ::eco_violations {} {
   return $counts
 }
 
-# The extraction reaches timing through a SPEF, once for each corner.
+# EXTRACTION
+# The slow corner takes the kit's maximum RC and the fast corner its minimum, each through a SPEF. On the
+# flow's own nominal rules the regions balanced within 0.27 ns, and on the maximum ones the same layout
+# spread by 0.44 ns, since the long trunk legs gain more than the short ones (run R20).
 proc ::eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_2_eco.spef
-  read_spef -corner slow $::env(RESULTS_DIR)/5_2_eco.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/5_2_eco.spef
+  foreach {corner rules} [list slow $::env(ECO_RC_MAX) fast $::env(ECO_RC_MIN)] {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(RESULTS_DIR)/5_2_eco_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_$corner.spef
+  }
 }
 
 proc ::eco_total {counts} {
