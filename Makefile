@@ -112,7 +112,8 @@ picture: $(PICTURE_DEF)
 	mkdir -p $(PICTURE_DIR)
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-	  --tap-cell sky130_fd_sc_hd__tapvpwrvgnd_1 --png $(PICTURE_NAME).png 1200 --png $(PICTURE_NAME)_large.png 4800
+	  --tap-cell sky130_fd_sc_hd__tapvpwrvgnd_1 --floorplan $(FLOW_WORK)/floorplan.json \
+	  --png $(PICTURE_NAME).png 1200 --png $(PICTURE_NAME)_large.png 4800
 
 # The global router's congestion report of the last routing over the floorplan.
 CONGESTION_REPORT ?= $(FLOW_WORK)/reports/sky130hd/$(DESIGN)/base/congestion.rpt

@@ -1,4 +1,5 @@
 import argparse
+import json
 import os
 import sys
 
@@ -16,6 +17,7 @@ STYLE = [
     ("straps_horizontal", (100, 6), 0x8064A2, 0x8064A2, 2, 0),
     ("die", (100, 7), 0xFFFFFF, 0x000000, 1, 2),
     ("pins", (100, 8), 0x000000, 0x000000, 0, 1),
+    ("regions", (100, 9), 0xE07000, 0xE07000, 1, 2),
 ]
 
 # Supply straps of the grid; the met1 rails would cover the whole core.
@@ -103,6 +105,17 @@ def picture_layout(layout, pin_marker_um, tap_cell):
     return picture, cell_count, macro_count, pin_count
 
 
+def draw_regions(picture, plan_file):
+    plan = json.loads(open(plan_file).read())
+    boxes = [box for column in plan["columns"] for box in column["boxes"]]
+    boxes += [plan["select"], plan["control"]] + [stage["box"] for stage in plan["stages"]]
+    layer = picture.layer(100, 9, "regions")
+    shapes = picture.top_cell().shapes(layer)
+    for x0, y0, x1, y1 in boxes:
+        shapes.insert(db.DBox(x0, y0, x1, y1).to_itype(picture.dbu))
+    return len(boxes)
+
+
 def render(picture, pictures):
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -135,17 +148,20 @@ def render(picture, pictures):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draws a placed DEF: cells, macros, pins and power straps.")
+    parser = argparse.ArgumentParser(description="Draws a placed DEF: cells, macros, pins, power straps and regions.")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--png", nargs=2, action="append", required=True, metavar=("FILE", "WIDTH"))
     parser.add_argument("--tap-cell", default="", help="drawn apart from the other cells")
     parser.add_argument("--pin-marker", type=float, default=6.0, help="side of a pin marker in um")
+    parser.add_argument("--floorplan", help="floorplan.json, whose placement regions are drawn as frames")
     args = parser.parse_args()
 
     layout = read_def(args.def_file, args.lef)
     picture, cells, macros, pins = picture_layout(layout, args.pin_marker, args.tap_cell)
     print(f"{args.def_file}: {cells} cells, {macros} macros, {pins} pin shapes")
+    if args.floorplan:
+        print(f"{args.floorplan}: {draw_regions(picture, args.floorplan)} placement regions")
     if cells == 0 or macros == 0 or pins == 0:
         print("nothing placed to draw", file=sys.stderr)
         return 1
