@@ -26,6 +26,10 @@ LAYOUT_CTS_ARGS = -no_tree_balance -max_slew 0.22 -max_skew 0
 # Any laypnr session on a saved stage, for the project's own checks.
 LAYOUT_SHELL = $(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS)
 
+# laypnr opens every file it writes with a line that names itself and its build ("generated-by: laypnr 0.25.0
+# source=..."). The handoff views that the project commits take their own line in its place.
+LAYOUT_STAMP = generated-by:
+
 # laypnr only warns of a constraint that matches nothing: an object not found (STA-0349 to STA-0366,
 # STA-0101) or an exception with an empty list (STA-0470 to STA-0479). The stage logs are searched for them.
 LAYOUT_LOGS = $(FLOW_WORK)/logs/sky130hd/$(DESIGN)/base
