@@ -124,7 +124,7 @@ congestion-map: $(CONGESTION_REPORT)
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(SRAM_VIEWS)
-	rm -rf $(CI_DIR) $(PICTURE_DIR) $(SIM_DIR)
+	rm -rf $(CI_DIR) $(PICTURE_DIR) $(SIM_DIR) $(HANDOFF_DIR) $(HANDOFF_WORK)
 	rm -f $(FLOW_WORK)/floorplan.*
 	find $(SYNTH_DIR) -maxdepth 1 -type f -delete
 
@@ -259,3 +259,121 @@ signoff: final
 	$(MAKE) check || status=1; \
 	$(MAKE) latency-check || status=1; \
 	exit $$status
+
+# HANDOFF
+# The views that chip integration reads, all from the final layout, in one folder with a manifest. Each view
+# is then read back by the tool that would use it, and the manifest is written only after every read-back
+# has passed. HANDOFF_RUN names the run that made the layout.
+.PHONY: handoff handoff-views handoff-check
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff-work
+HANDOFF_RUN ?= unrecorded
+HANDOFF_MODE = func
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MAX_RC_CORNER = ss_100C_1v60
+MIN_RC_CORNER = ff_n40C_1v95
+HANDOFF_SIGNAL_LAYERS = met1 met2 met3 met4
+HANDOFF_SUPPLY_LAYER = met5
+HANDOFF_JOBS ?= 3
+FINAL_ODB = $(RESULTS)/6_final.odb
+TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+TIMER = sta -no_splash -no_init -exit
+
+# Liberty of each corner. The SRAM has a typical view only, so the flow's slow and fast copies of it stand in
+# at the other corners.
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+sram_liberty_ss_100C_1v60 = $(SRAM_VIEWS)/$(SRAM)_slow.lib
+sram_liberty_tt_025C_1v80 = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+sram_liberty_ff_n40C_1v95 = $(SRAM_VIEWS)/$(SRAM)_fast.lib
+corner_liberty = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(sram_liberty_$(1))
+
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(HANDOFF_MODE)_$(corner).lib)
+HANDOFF_SDC = $(foreach mode,func common shift,$(HANDOFF_DIR)/constraints/$(DESIGN)_$(mode).sdc) \
+  $(HANDOFF_DIR)/$(DESIGN)_chip_clocks.sdc
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN).v \
+  $(HANDOFF_DIR)/$(DESIGN).pg.v $(HANDOFF_DIR)/$(DESIGN).max.spef $(HANDOFF_DIR)/$(DESIGN).min.spef $(HANDOFF_SDC)
+
+handoff: handoff-check
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN) --run "$(HANDOFF_RUN)" \
+	  --notes views/handoff_notes.txt --out $(HANDOFF_DIR)/manifest.txt
+handoff-views: $(HANDOFF_VIEWS)
+
+# Parasitics
+# Sign-off's own extraction leaves one SPEF a corner: maximum RC at ss, nominal at tt and minimum at ff.
+# The timing models take each corner's, and the handoff the two extremes.
+HANDOFF_EXTRACTION = $(HANDOFF_WORK)/signoff
+$(HANDOFF_EXTRACTION)/.done: $(RESULTS)/6_final.def $(SIGNOFF_CONFIG)
+	rm -f $@
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(HANDOFF_JOBS) --out $(HANDOFF_EXTRACTION)
+	for corner in $(HANDOFF_CORNERS); do test -s $(HANDOFF_EXTRACTION)/parasitics/$$corner.spef || exit 1; done
+	touch $@
+$(HANDOFF_DIR)/$(DESIGN).max.spef: $(HANDOFF_EXTRACTION)/.done
+	mkdir -p $(@D)
+	cp $(HANDOFF_EXTRACTION)/parasitics/$(MAX_RC_CORNER).spef $@
+$(HANDOFF_DIR)/$(DESIGN).min.spef: $(HANDOFF_EXTRACTION)/.done
+	mkdir -p $(@D)
+	cp $(HANDOFF_EXTRACTION)/parasitics/$(MIN_RC_CORNER).spef $@
+
+# Timing models
+# The mode's constraints without set_driving_cell, which would count the input driver into every arc.
+MODEL_SDC = $(HANDOFF_WORK)/sdc/$(DESIGN)_$(HANDOFF_MODE).sdc
+$(MODEL_SDC): constraints/$(DESIGN)_$(HANDOFF_MODE).sdc constraints/$(DESIGN)_common.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/$(DESIGN)_common.sdc > $(@D)/$(DESIGN)_common.sdc
+	sed 's#constraints/$(DESIGN)_common.sdc#$(@D)/$(DESIGN)_common.sdc#' $< > $@
+	grep -q '^source $(@D)/$(DESIGN)_common.sdc' $@
+	! grep -H set_driving_cell $@ $(@D)/$(DESIGN)_common.sdc
+
+# One session a corner, with only that corner's Liberty loaded.
+$(HANDOFF_DIR)/$(DESIGN)_$(HANDOFF_MODE)_%.lib: $(FINAL_ODB) $(HANDOFF_EXTRACTION)/.done $(MODEL_SDC) \
+  scripts/handoff_model.tcl scripts/handoff_view_header.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	FINAL_ODB=$(FINAL_ODB) MODEL_LIBERTY="$(call corner_liberty,$*)" MODEL_SDC=$(MODEL_SDC) \
+	  MODEL_SPEF=$(HANDOFF_EXTRACTION)/parasitics/$*.spef MODEL_LIBRARY=$(DESIGN)_$(HANDOFF_MODE)_$* \
+	  MODEL_MODE=$(HANDOFF_MODE) MODEL_LIB=$@ DESIGN=$(DESIGN) LAYOUT_STAMP="$(LAYOUT_STAMP)" \
+	  $(LAYOUT_SHELL) scripts/handoff_model.tcl > $(HANDOFF_WORK)/logs/model_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/logs/model_$*.log; rm -f $@; exit 1; }
+
+# Abstract, netlists, GDS and constraints
+$(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_ODB) scripts/handoff_lef.tcl scripts/handoff_view_header.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	FINAL_ODB=$(FINAL_ODB) ABSTRACT_LEF=$@ LAYOUT_STAMP="$(LAYOUT_STAMP)" \
+	  $(LAYOUT_SHELL) scripts/handoff_lef.tcl > $(HANDOFF_WORK)/logs/lef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/logs/lef.log; rm -f $@; exit 1; }
+$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pg.v &: $(FINAL_ODB) scripts/handoff_netlist.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	FINAL_ODB=$(FINAL_ODB) NETLIST=$(HANDOFF_DIR)/$(DESIGN).v PG_NETLIST=$(HANDOFF_DIR)/$(DESIGN).pg.v \
+	  $(LAYOUT_SHELL) scripts/handoff_netlist.tcl > $(HANDOFF_WORK)/logs/netlist.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/logs/netlist.log; exit 1; }
+$(HANDOFF_DIR)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/$(DESIGN)_chip_clocks.sdc: constraints/$(DESIGN)_chip_clocks.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# Read-back
+# The abstract with the kit's technology LEF in the layout tool, each model as a block in the timer, each
+# SPEF on the final netlist, and the netlist with supply pins and the chip's clock definitions linked
+# against the cell and SRAM Liberty.
+CHECK_LEF = TECH_LEF=$(TECH_LEF) DESIGN=$(DESIGN) SIGNAL_LAYERS="$(HANDOFF_SIGNAL_LAYERS)" \
+  SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER) $(LAYOUT_SHELL) scripts/handoff_check_lef.tcl
+CHECK_LIBERTY = DESIGN=$(DESIGN) CHECK_DIR=$(HANDOFF_WORK)/check $(TIMER) scripts/handoff_check_liberty.tcl
+CHECK_NETLIST = DESIGN=$(DESIGN) $(TIMER) scripts/handoff_check_netlist.tcl
+CHECK_CLOCKS = DESIGN=$(DESIGN) CHECK_DIR=$(HANDOFF_WORK)/check CHECK_LIBERTY="$(call corner_liberty,$(MAX_RC_CORNER))" \
+  $(TIMER) scripts/handoff_check_clocks.tcl
+handoff-check: handoff-views
+	@rm -f $(HANDOFF_DIR)/manifest.txt
+	@mkdir -p $(HANDOFF_WORK)/check
+	ABSTRACT_LEF=$(HANDOFF_DIR)/$(DESIGN).lef $(CHECK_LEF)
+	for lib in $(HANDOFF_LIBS); do MODEL_LIB=$$lib $(CHECK_LIBERTY) || exit 1; done
+	CHECK_LIBERTY="$(call corner_liberty,$(MAX_RC_CORNER))" NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	  CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN).max.spef $(CHECK_NETLIST)
+	CHECK_LIBERTY="$(call corner_liberty,$(MIN_RC_CORNER))" NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	  CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN).min.spef $(CHECK_NETLIST)
+	CHECK_LIBERTY="$(call corner_liberty,$(MAX_RC_CORNER))" NETLIST=$(HANDOFF_DIR)/$(DESIGN).pg.v $(CHECK_NETLIST)
+	NETLIST=$(HANDOFF_DIR)/$(DESIGN).v CHIP_CLOCKS=$(HANDOFF_DIR)/$(DESIGN)_chip_clocks.sdc $(CHECK_CLOCKS)
+
