@@ -264,7 +264,7 @@ signoff: final
 # The views that chip integration reads, all from the final layout, in one folder with a manifest. Each view
 # is then read back by the tool that would use it, and the manifest is written only after every read-back
 # has passed. HANDOFF_RUN names the run that made the layout.
-.PHONY: handoff handoff-views handoff-check
+.PHONY: handoff handoff-views handoff-check handoff-selftest
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff-work
 HANDOFF_RUN ?= unrecorded
@@ -377,3 +377,36 @@ handoff-check: handoff-views
 	CHECK_LIBERTY="$(call corner_liberty,$(MAX_RC_CORNER))" NETLIST=$(HANDOFF_DIR)/$(DESIGN).pg.v $(CHECK_NETLIST)
 	NETLIST=$(HANDOFF_DIR)/$(DESIGN).v CHIP_CLOCKS=$(HANDOFF_DIR)/$(DESIGN)_chip_clocks.sdc $(CHECK_CLOCKS)
 
+# Each read-back once on a broken copy of its view: it must fail, and with the message given.
+HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
+define expect_failure
+if $(2) > $(HANDOFF_SELFTEST)/$(1).log 2>&1; then echo "$(1): the read-back passed a broken view"; exit 1; fi; \
+  grep -q -e '$(3)' $(HANDOFF_SELFTEST)/$(1).log \
+    || { tail -5 $(HANDOFF_SELFTEST)/$(1).log; echo "$(1): failed for another reason"; exit 1; }; \
+  echo "$(1): fails: $$(grep -m1 -e '$(3)' $(HANDOFF_SELFTEST)/$(1).log)"
+endef
+handoff-selftest: handoff-views
+	@rm -rf $(HANDOFF_SELFTEST)
+	@mkdir -p $(HANDOFF_SELFTEST) $(HANDOFF_WORK)/check
+	awk '/^  PIN / && !moved { pin = 1 } pin && !moved && /^ +RECT / { sub(/RECT.*/, "RECT 100 100 101 101 ;"); moved = 1 } \
+	  { print }' $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_SELFTEST)/pin_inside.lef
+	@$(call expect_failure,lef,ABSTRACT_LEF=$(HANDOFF_SELFTEST)/pin_inside.lef $(CHECK_LEF),does not reach the boundary)
+	@for lib in $(HANDOFF_LIBS); do head -n -1 $$lib > $(HANDOFF_SELFTEST)/$$(basename $$lib); done
+	@$(foreach lib,$(notdir $(HANDOFF_LIBS)),$(call expect_failure,$(lib),MODEL_LIB=$(HANDOFF_SELFTEST)/$(lib) \
+	  $(CHECK_LIBERTY),syntax error);)
+	awk '/^\*D_NET/ && !dropped { skipping = 1 } !skipping { print } skipping && /^\*END/ { skipping = 0; dropped = 1 }' \
+	  $(HANDOFF_DIR)/$(DESIGN).max.spef > $(HANDOFF_SELFTEST)/net_dropped.max.spef
+	awk '/^\*D_NET/ && !dropped { skipping = 1 } !skipping { print } skipping && /^\*END/ { skipping = 0; dropped = 1 }' \
+	  $(HANDOFF_DIR)/$(DESIGN).min.spef > $(HANDOFF_SELFTEST)/net_dropped.min.spef
+	@$(call expect_failure,max.spef,CHECK_LIBERTY="$(call corner_liberty,$(MAX_RC_CORNER))" NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	  CHECK_SPEF=$(HANDOFF_SELFTEST)/net_dropped.max.spef $(CHECK_NETLIST),loaded nets without parasitics)
+	@$(call expect_failure,min.spef,CHECK_LIBERTY="$(call corner_liberty,$(MIN_RC_CORNER))" NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	  CHECK_SPEF=$(HANDOFF_SELFTEST)/net_dropped.min.spef $(CHECK_NETLIST),loaded nets without parasitics)
+	for netlist in $(DESIGN).v $(DESIGN).pg.v; do \
+	  sed '0,/sky130_fd_sc_hd__inv_2 /s//sky130_fd_sc_hd__inv_unknown /' $(HANDOFF_DIR)/$$netlist > $(HANDOFF_SELFTEST)/$$netlist; \
+	done
+	@$(foreach netlist,$(DESIGN).v $(DESIGN).pg.v,$(call expect_failure,$(netlist),CHECK_LIBERTY="$(call \
+	  corner_liberty,$(MAX_RC_CORNER))" NETLIST=$(HANDOFF_SELFTEST)/$(netlist) $(CHECK_NETLIST),inv_unknown not found);)
+	sed 's/u_gap_gate/u_gap_gates/' $(HANDOFF_DIR)/$(DESIGN)_chip_clocks.sdc > $(HANDOFF_SELFTEST)/$(DESIGN)_chip_clocks.sdc
+	@$(call expect_failure,chip_clocks.sdc,NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	  CHIP_CLOCKS=$(HANDOFF_SELFTEST)/$(DESIGN)_chip_clocks.sdc $(CHECK_CLOCKS),no gap gate output)

@@ -113,6 +113,7 @@ placement, scan stitch) with its guards, the equivalence proof of that netlist a
 | `make congestion-map` | a PNG of the global router's congestion report over the floorplan |
 | `make model-test` | the reference model's tests |
 | `make handoff` | the views for chip integration from the final layout, each read back, into `build/handoff/` with a manifest (`HANDOFF_RUN` names the run) |
+| `make handoff-selftest` | each read-back of `make handoff` on a broken copy of its view, where it must fail |
 
 `build/` holds every result; it may be a link to a larger disk. `signoff/kilgore_jtl.toml` is the
 sign-off configuration, with the locked limits of the specification in
