@@ -245,13 +245,15 @@ bench-check:
 ci: model-test bench-check bench-sim ci-flow equiv ci-early ci-check
 
 # SIGN-OFF
-# From a clean checkout: the layout to GDS, the whole sign-off run, then the project's own scripts on
-# the same layout, the simulations on its routed netlist. Every step runs even after a failure, and the
-# target fails if any step did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# From a clean checkout: the layout to GDS, the handoff views, which the sign-off compares with the
+# committed ones, the whole sign-off run, then the project's own scripts on the same layout, the
+# simulations on its routed netlist. Every step runs even after a failure, and the target fails if any step
+# did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) scan-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) reset-sim NETLIST=$(RESULTS)/6_final.v || status=1; \

@@ -118,3 +118,13 @@ reason = "the lockup latch between the last dclk flop and the gclk registers of 
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
 reason = "registers are word aligned, the response rule needs no penable, and no register has bits 30 to 28"
+
+# HANDOFF VIEWS
+# The committed abstract and timing models equal the ones that make handoff builds from the final layout.
+[[rebuilt]]
+committed = "views/kilgore_jtl.lef"
+built = "build/handoff/kilgore_jtl.lef"
+
+[[rebuilt]]
+committed = "views/kilgore_jtl_func_*.lib"
+built = "build/handoff/kilgore_jtl_func_*.lib"

@@ -133,3 +133,4 @@ sign-off configuration, with the locked limits of the specification in
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records, pictures |
+| `views/` | the abstract LEF and `func` timing models that `make handoff` writes, committed for chip integration; the sign-off compares them with those just built |
