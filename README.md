@@ -117,6 +117,8 @@ placement, scan stitch) with its guards, the equivalence proof of that netlist a
 | `make picture` | PNGs of a placed layout |
 | `make congestion-map` | a PNG of the global router's congestion report over the floorplan |
 | `make model-test` | the reference model's tests |
+| `make handoff` | the views for chip integration from the final layout, each read back, into `build/handoff/` with a manifest (`HANDOFF_RUN` names the run) |
+| `make handoff-selftest` | each read-back of `make handoff` on a broken copy of its view, where it must fail |
 
 `build/` holds every result; it may be a link to a larger disk. `signoff/kilgore_jtl.toml` is the
 sign-off configuration, with the locked limits of the specification in
@@ -136,3 +138,4 @@ sign-off configuration, with the locked limits of the specification in
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records, pictures |
+| `views/` | the abstract LEF and `func` timing models that `make handoff` writes, committed for chip integration; the sign-off compares them with those just built |
