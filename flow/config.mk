@@ -67,9 +67,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = flow/hooks/detail_route.tcl
 
 # ECO
-# The ECO stage times the slow corner on the kit's maximum RC and the fast corner on its minimum.
+# The ECO stage times the slow corner on the kit's maximum RC and the fast corner on its minimum, with
+# the kit's nominal via resistances.
 export ECO_RC_MAX = $(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ECO_RC_MIN = $(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export ECO_VIA_LEF = $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 export POST_FILLCELL_TCL = flow/hooks/fill.tcl
 
 # FINAL LAYOUT

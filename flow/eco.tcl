@@ -27,7 +27,23 @@ proc ::eco_violations {} {
 # EXTRACTION
 # The slow corner takes the kit's maximum RC and the fast corner its minimum, each through a SPEF. On the
 # flow's own nominal rules the regions balanced within 0.27 ns, and on the maximum ones the same layout
-# spread by 0.44 ns, since the long trunk legs gain more than the short ones (run R20).
+# spread by 0.44 ns, since the long trunk legs gain more than the short ones (run R20). The vias take the
+# kit's nominal resistances from its technology LEF: the platform gives via3 and via4 a tenth and a
+# hundredth of them (0.377 against 3.41 ohm, 0.0058 against 0.38), which put the clock legs, mostly on
+# met3 and met4, 0.16 ns early.
+set tech [ord::get_db_tech]
+set stream [open $::env(ECO_VIA_LEF)]
+set layer {}
+foreach line [split [read $stream] \n] {
+  if {[regexp {^LAYER (\S+)} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^\s+RESISTANCE ([\d.]+) ;} $line -> ohms] && [regexp {^(mcon|via\d?)$} $layer]} {
+    [$tech findLayer $layer] setResistance $ohms
+    puts "eco: $layer $ohms ohm a cut"
+  }
+}
+close $stream
+
 proc ::eco_extract {} {
   foreach {corner rules} [list slow $::env(ECO_RC_MAX) fast $::env(ECO_RC_MIN)] {
     define_process_corner -ext_model_index 0 X
