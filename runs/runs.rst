@@ -244,3 +244,24 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - not run
      - the 95 gate copies and their test enables are proved equal to their originals; ``make
        equiv-final`` joins ``make signoff``
+   * - R19
+     - 484beeb (frozen RTL); flow commits cb12aef, 634da20, 6a95076, 6b51a43
+     - global route on three placer draws, detailed route on A2 and A2b
+     - not read
+     - not read
+     - not read
+     - A2b: 837, 1,876 and 1,749 tracks, no edge short (A1 up to 28,734, A3 28,711)
+     - 0 (router), every A2 and A2b draw
+     - 0.528 (netlist)
+     - 46% outline kept: trial A2b (met4 straps at 108.56 um, router margins 0.30); die 4,558,544 um2
+   * - R20
+     - 484beeb; flow commits f5e2350 to 03c0ace
+     - GDS, clock report on the flow's extraction
+     - +1.215 (flow's final report, run b)
+     - 0
+     - +0.095 (run b)
+     - 635 to 649 tracks, no edge short
+     - 0 (router)
+     - 0.670 (run b, sign-off's cell area)
+     - the ECO stage balances the clock regions on the extraction: 3.243 and 0.497 ns with OCV (3.770
+       and 0.858 before)
