@@ -27,31 +27,27 @@ proc ::eco_violations {} {
 # EXTRACTION
 # The slow corner takes the kit's maximum RC and the fast corner its minimum, each through a SPEF. On the
 # flow's own nominal rules the regions balanced within 0.27 ns, and on the maximum ones the same layout
-# spread by 0.44 ns, since the long trunk legs gain more than the short ones (run R20). The vias take the
-# kit's nominal resistances from its technology LEF: the platform gives via3 and via4 a tenth and a
-# hundredth of them (0.377 against 3.41 ohm, 0.0058 against 0.38), which put the clock legs, mostly on
-# met3 and met4, 0.16 ns early.
-set tech [ord::get_db_tech]
-set stream [open $::env(ECO_VIA_LEF)]
-set layer {}
-foreach line [split [read $stream] \n] {
-  if {[regexp {^LAYER (\S+)} $line -> name]} {
-    set layer $name
-  } elseif {[regexp {^\s+RESISTANCE ([\d.]+) ;} $line -> ohms] && [regexp {^(mcon|via\d?)$} $layer]} {
-    [$tech findLayer $layer] setResistance $ohms
-    puts "eco: $layer $ohms ohm a cut"
+# spread by 0.44 ns, since the long trunk legs gain more than the short ones (run R20). The extraction
+# runs in openroad on a DEF of the layout (flow/eco_extract.tcl), because the layout tool's own
+# extractor, with the same rules and vias, still put the latest clock regions 0.14 ns earlier than the
+# sign-off's extraction does.
+proc ::eco_extract {corners} {
+  set def $::env(RESULTS_DIR)/5_2_eco.def
+  write_def $def
+  set ::env(ECO_DEF) $def
+  set ::env(ECO_EXTRACTIONS) {}
+  foreach corner $corners {
+    set spef $::env(RESULTS_DIR)/5_2_eco_$corner.spef
+    file delete $spef
+    lappend ::env(ECO_EXTRACTIONS) [expr {$corner eq "slow" ? $::env(ECO_RC_MAX) : $::env(ECO_RC_MIN)}] $spef
   }
-}
-close $stream
-
-proc ::eco_extract {} {
-  foreach {corner rules} [list slow $::env(ECO_RC_MAX) fast $::env(ECO_RC_MIN)] {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $::env(RESULTS_DIR)/5_2_eco_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_$corner.spef
+  exec openroad -no_init -no_splash -exit flow/eco_extract.tcl > $::env(LOG_DIR)/5_2_eco_extract.log 2>@1
+  foreach corner $corners {
+    set spef $::env(RESULTS_DIR)/5_2_eco_$corner.spef
+    if {![file isfile $spef]} {
+      error "no $corner extraction; see $::env(LOG_DIR)/5_2_eco_extract.log"
+    }
+    read_spef -corner $corner $spef
   }
 }
 
@@ -131,8 +127,6 @@ proc ::eco_commit {before extra_nets} {
   return [list [llength $changed] [dict size $nets]]
 }
 
-eco_extract
-
 # CLOCK REGIONS ON EXTRACTED WIRES
 # The balance before routing works on estimated wires, and after routing its regions were up to 0.35 ns
 # apart (run R20). Here each region is measured on the extraction, the targets are the latest arrivals
@@ -140,6 +134,7 @@ eco_extract
 # meet them.
 source flow/clock_regions.tcl
 for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
+  eco_extract slow
   set before [eco_snapshot]
   set ::touched_nets {}
   global_route -start_incremental
@@ -152,9 +147,9 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
   lassign [eco_commit $before $::touched_nets] cells nets
   puts $report [format "clock round %d: %d delay cells added, swapped or removed, %d cells new or changed, %d nets routed again" \
     $round $changes $cells $nets]
-  eco_extract
 }
 
+eco_extract {slow fast}
 set counts [eco_violations]
 eco_print $report before $counts
 
@@ -170,7 +165,7 @@ while {[eco_total $counts] > 0 && $round < $eco_rounds} {
   lassign [eco_commit $before {}] cells nets
   puts $report [format "round %d: %d cells new or changed, %d nets routed again" $round $cells $nets]
 
-  eco_extract
+  eco_extract {slow fast}
   set counts [eco_violations]
   eco_print $report after $counts
 }
