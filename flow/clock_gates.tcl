@@ -10,7 +10,10 @@ source $::env(FLOORPLAN_PLAN)
 # only its own group, and stands at its tap, so that the trunk carries the clock across the die and no
 # tree below a gate spans more than one tap's area. Gates that share a tap stand in a small block beside
 # it, and detailed placement legalizes them.
-set clone_min 6
+# A group of three or more keeps a copy: at six, gates whose loads split into small groups stayed whole,
+# and one such gate drove 15 registers and an SRAM over 750 um through four levels of tree, the one
+# region that every other was padded up to (run R20).
+set clone_min 3
 set group_max 250
 set block_columns 6
 
