@@ -1,9 +1,9 @@
 R20 Clock targets on the 46% floorplan
 ======================================
 
-The floorplan of R19 (A2b) taken to GDS on the pinned placer start, eight threads, in steps, each
-judged by the clock report on the flow's own extraction (one SPEF for both corners, so these figures
-are a little better than on the sign-off's maximum-RC extraction). The clock report is the one of R17:
+The floorplan of R19 (A2b) taken to GDS on the pinned placer start, eight threads, in steps. Runs a to
+d were judged by the clock report on the flow's own extraction (one SPEF for both corners), runs e to
+h on the sign-off's maximum-RC extraction or on one that equals it. The clock report is the one of R17:
 insertion is the latest late-derated arrival at any sink, skew the largest late-minus-early pair over
 every sink of ``dclk`` and ``gclk`` less the common-path pessimism, SRAM clock pins included.
 
@@ -67,5 +67,65 @@ of lane 3 and a staging region at 2.68 to 2.71 ns early-derated; the latest are 
 staging regions at 3.21 to 3.24 ns late-derated. OCV alone gives about 0.3 ns of the 0.497 ns, since
 the common path of the far regions ends at the root buffer.
 
-Not settled here: the figures on the sign-off's extractions, which the whole run of R21 gives, and the
-fast corner.
+Extraction
+----------
+
+Run d passed on the flow's own extraction, but the sign-off's maximum-RC extraction of the same kind
+of layout read 3.533 ns of insertion and 0.627 ns of skew (run e). Two differences were found:
+
+- The platform gives via3 and via4 a tenth and a hundredth of the kit's nominal resistances (0.377
+  against 3.41 ohm, 0.0058 against 0.38). The ECO stage now takes the vias from the kit's technology
+  LEF and the rules from the kit's maximum and minimum RC files (commits 0ba506c and d3c01e5).
+- With the same rules and vias, the layout tool's own extractor still read the clock 0.14 ns earlier
+  than openroad's extraction of the same layout, which equals the sign-off's to the picosecond (3.572
+  and 0.618 ns both, run f). The ECO stage now writes a DEF and extracts in openroad (commit af6ba62).
+
+On that extraction the balance's target, the latest region without delay cells, was 3.343 ns midway:
+the lane 0 read gate, whose 15 registers and SRAM clock pin were spread over 750 um because its loads
+split into groups of fewer than six per tap and the gate stayed whole. With three as the least group
+that keeps a copy, that gate stands as three compact regions, the 36 gates as 186, and the target fell
+to 3.029 ns (commit e20f152).
+
+.. list-table:: Clock report at ss on the sign-off's extraction, or on openroad's, which equals it (ns)
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - dclk and gclk insertion (midway)
+     - dclk and gclk skew (midway)
+     - fclk skew
+   * - e
+     - d with the ECO stage on the kit's maximum RC in the layout tool's extractor (commit 0ba506c)
+     - 3.533 (3.365)
+     - 0.627 (0.347)
+     - not read
+   * - f
+     - e with the kit's via resistances (commit d3c01e5)
+     - 3.572 (3.402)
+     - 0.618 (0.333)
+     - 0.168
+   * - g
+     - f with the ECO stage's extraction in openroad (commit af6ba62)
+     - 3.577 (3.407)
+     - 0.533 (0.244)
+     - not read
+   * - h
+     - g with three registers as the least group for a gate copy (commit e20f152)
+     - 3.272 (3.116)
+     - 0.508 (0.249)
+     - 0.214
+
+Run h's ECO report::
+
+  clock round 1: 95 delay cells added, swapped or removed, 36 cells new or changed, 122 nets routed again
+  clock round 2: 10 delay cells added, swapped or removed, 10 cells new or changed, 18 nets routed again
+  before    setup 0 (worst 1.223 ns)  hold 0 (worst 0.054 ns)  slew 0  capacitance 0  fanout 0
+  no violation: nothing repaired
+
+In run f the ECO stage's repair branch ran: after the clock rounds it found 1 hold miss (-0.001 ns) and 2
+slew misses, and one round of repair with 283 changed cells and 537 nets routed again left none. The
+global routing of run h ended with 733 tracks of overflow and no edge short of tracks; detailed
+routing and the ECO stage's routing ended with no violation.
+
+Not settled here: the whole sign-off, the own scripts and the fast corner on run h's layout, which
+the whole run of R21 gives.
