@@ -255,13 +255,13 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - 0.528 (netlist)
      - 46% outline kept: trial A2b (met4 straps at 108.56 um, router margins 0.30); die 4,558,544 um2
    * - R20
-     - 484beeb; flow commits f5e2350 to 03c0ace
-     - GDS, clock report on the flow's extraction
-     - +1.215 (flow's final report, run b)
+     - 484beeb; flow commits f5e2350 to e20f152
+     - GDS, clock report (runs a to h)
+     - +1.223 (ECO stage, run h)
      - 0
-     - +0.095 (run b)
-     - 635 to 649 tracks, no edge short
+     - +0.054 (ECO stage, run h)
+     - 733 tracks, no edge short (run h)
      - 0 (router)
      - 0.670 (run b, sign-off's cell area)
-     - the ECO stage balances the clock regions on the extraction: 3.243 and 0.497 ns with OCV (3.770
-       and 0.858 before)
+     - the ECO stage balances the clock regions on openroad's extraction, and three registers keep a
+       gate copy: 3.272 and 0.508 ns with OCV (3.770 and 0.858 at worst before)
