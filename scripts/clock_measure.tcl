@@ -288,6 +288,8 @@ dict for {region info} $regions {
   set level_max -1
   set first 1e30
   set last -1e30
+  set middle_first 1e30
+  set middle_last -1e30
   set clocks {}
   dict for {name sink} $sinks {
     lassign $sink sink_group sink_region sink_kind levels
@@ -299,13 +301,16 @@ dict for {region info} $regions {
     set level_max [expr {max($level_max, $levels)}]
     set first [expr {min($first, $early($name))}]
     set last [expr {max($last, $late($name))}]
+    set middle [expr {($early($name) + $late($name)) / 2.0}]
+    set middle_first [expr {min($middle_first, $middle)}]
+    set middle_last [expr {max($middle_last, $middle)}]
     foreach clock [get_property [get_pins $name] clocks] {
       dict set clocks [get_property $clock name] 1
     }
   }
   if {$count} {
     lappend region_rows [list $region $kind $group [join [dict keys $clocks] ,] $trunk $count \
-      $level_min $level_max $first $last]
+      $level_min $level_max $first $last $middle_first $middle_last]
   }
 }
 dict set results regions $region_rows

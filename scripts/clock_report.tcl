@@ -90,27 +90,39 @@ foreach session $sessions {
 }
 puts ""
 
-# REGIONS AT SS
-if {[dict exists $results ss_func]} {
-  set ss [dict get $results ss_func]
-  puts "REGIONS AT SS (ns; earliest early-derated, latest late-derated arrival at the region's sinks)"
-  puts [format "%-58s %-5s %-9s %-18s %5s %6s %8s %8s" region kind clock branch sinks levels earliest latest]
-  set sram_pins 0
-  set rows [lsort -index 0 [dict get $ss regions]]
+# REGIONS AT SS AND FF
+foreach {session label} {ss_func SS ff_func FF} {
+  if {![dict exists $results $session]} {
+    continue
+  }
+  puts "REGIONS AT $label (ns; earliest early-derated and latest late-derated arrival at the region's sinks,\
+ then the earliest and latest midway arrival)"
+  puts [format "%-58s %-5s %-9s %-18s %5s %6s %8s %8s %8s %8s" region kind clock branch sinks levels earliest \
+    latest mid_min mid_max]
+  set rows [lsort -index 0 [dict get $results $session regions]]
   foreach group {dclk+gclk fclk} {
     foreach row $rows {
-      lassign $row region kind row_group clocks trunk count level_min level_max first last
+      lassign $row region kind row_group clocks trunk count level_min level_max first last middle_first middle_last
       if {$row_group ne $group} {
         continue
       }
-      if {$kind eq "sram"} {
-        incr sram_pins $count
-      }
       set levels [expr {$level_min == $level_max ? $level_min : "$level_min-$level_max"}]
-      puts [format "%-58s %-5s %-9s %-18s %5d %6s %8.3f %8.3f" $region $kind $clocks $trunk $count $levels $first $last]
+      puts [format "%-58s %-5s %-9s %-18s %5d %6s %8.3f %8.3f %8.3f %8.3f" $region $kind $clocks $trunk $count \
+        $levels $first $last $middle_first $middle_last]
     }
   }
   puts ""
+}
+
+if {[dict exists $results ss_func]} {
+  set ss [dict get $results ss_func]
+  set sram_pins 0
+  set rows [lsort -index 0 [dict get $ss regions]]
+  foreach row $rows {
+    if {[lindex $row 1] eq "sram"} {
+      incr sram_pins [lindex $row 5]
+    }
+  }
 
   puts "SINKS AT SS"
   foreach group {dclk+gclk fclk} {
