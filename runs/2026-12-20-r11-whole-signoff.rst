@@ -27,7 +27,8 @@ both named ``clock_free_dclk_mid_1``. That is fixed from R11a on.
      - 45 of 45 pass, setup and hold in ``func`` and ``shift`` at every corner
    * - power, ir
      - pass; 185.2 mW on the workload (63.3 mW of it the SRAMs); static drop 0.57% (10.3 mV) per rail
-       with 5 mW per SRAM, fed at the met5 pins on the west and east edges
+       with 5 mW per SRAM, fed at the met5 pins on the west and east edges. The SRAM figures, and the
+       power and drop that include them, are estimates: the SRAM has a typical-only view
    * - lvs
      - pass in both runs, the SRAMs compared as the kit's black boxes
    * - goals

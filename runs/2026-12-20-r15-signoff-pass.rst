@@ -19,7 +19,8 @@ Verdict::
    * - Check
      - Result
    * - slack
-     - 45 of 45; worst setup +1.076 ns (func, ss), worst hold +0.063 ns (func, ff)
+     - 45 of 45; worst setup +1.076 ns (func, ss), worst hold +0.063 ns (func, ff); slack on paths
+       through the SRAMs at ss and ff is an estimate, since the SRAM has a typical-only view
    * - electrical
      - 19 of 19; no slew, capacitance or fanout miss at any corner
    * - clocks
@@ -32,9 +33,11 @@ Verdict::
      - the twelve bench runs pass on the synthesized and the final netlist from three random starts
        and from all ones
    * - power
-     - 180.5 mW on the workload at tt, of it 63.2 mW in the SRAMs and 26.6 mW in the clock network
+     - 180.5 mW on the workload at tt, of it 63.2 mW in the SRAMs and 26.6 mW in the clock network;
+       an estimate, since the SRAM's power rests on its typical-only view
    * - ir
-     - VDD 0.525% (9.45 mV), VSS 0.519% (9.33 mV) against 2.5%, fed at the met5 pins, 5 mW per SRAM
+     - VDD 0.525% (9.45 mV), VSS 0.519% (9.33 mV) against 2.5%, fed at the met5 pins, 5 mW per SRAM;
+       an estimate, resting on the power above
    * - placement
      - die 5.033 mm2, core 4.934 mm2, 45.6% of the core in cells, taps and SRAMs
    * - routing, antenna, drc, lvs
