@@ -1,17 +1,17 @@
 name,figure,value
 kilgore_jtl,bench_cycles,5
 kilgore_jtl,bench_throughput_gbps,20.48
-kilgore_jtl,cell_area_um2,670597
-kilgore_jtl,core_area_um2,4.93433e+06
-kilgore_jtl,die_area_um2,5.03322e+06
+kilgore_jtl,cell_area_um2,668241
+kilgore_jtl,core_area_um2,4.46285e+06
+kilgore_jtl,die_area_um2,4.55854e+06
 kilgore_jtl,excepted_endpoints,4964
 kilgore_jtl,exceptions,14
-kilgore_jtl,hold_slack_ns,0.062712
+kilgore_jtl,hold_slack_ns,0.07689
 kilgore_jtl,latency_spread_cycles,0
 kilgore_jtl,max_delays_ns,83.611
 kilgore_jtl,period_ns,12.5
-kilgore_jtl,power_mw,180.481
-kilgore_jtl,setup_slack_ns,1.07586
+kilgore_jtl,power_mw,177.926
+kilgore_jtl,setup_slack_ns,1.22365
 kilgore_jtl,synth_cells,67401
-kilgore_jtl,timed_endpoints,31788
-kilgore_jtl,wire_length_um,7.65454e+06
+kilgore_jtl,timed_endpoints,31898
+kilgore_jtl,wire_length_um,7.37376e+06
