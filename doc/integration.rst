@@ -8,17 +8,15 @@ on ``fclk`` crosses from west to east, and APB on ``pclk`` enters on the east ed
 and the rules of operation are in "Kilgore-JTL ports and registers", and the design is derived in
 "Kilgore-JTL specification". These notes give what the chip needs to connect, constrain and test it.
 
-Layout figures come from run R15 (commit 24c5a5d), the last whole sign-off. The layout is being redone
-at a smaller outline, and every R15 figure below will be replaced from the release run. Each figure
-names its run, and the figures that will change stand in tables.
+The figures come from the release run R21, the whole ``make signoff`` with ``--record`` on commit
+afc6f79, unless another run is named. Each figure names its run.
 
 Outline and pins
 ----------------
 
-The block is a rectangle with its long edges north and south. The release layout must fit a die of at
-most 4,561,000 um2, which is a core of about 2,988 x 1,494 um (2:1) with a 10 um margin on every
-side. R15 is larger (see the R15 table below). Pins stay on the same edges and in the same groups
-when the outline changes. Only their positions along the edges move.
+The block is a rectangle with its long edges north and south. R21's die is 3,008.86 x 1,515.04 um
+(4,558,544 um2, within the limit of 4,561,000 um2), and its core of 2,988.62 x 1,493.28 um (2.00:1)
+leaves a margin of 10.12 um on the west and east edges and 10.88 um on the north and south edges.
 
 .. list-table:: Pin groups
    :header-rows: 1
@@ -54,15 +52,15 @@ grid runs out to both edges, and each strap end is a pin as long as the die marg
 alternate ``VDD`` and ``VSS``, so the chip can join its met5 grid at any strap end on either edge. The
 block has no other supply and no pin on met4 or met5 for signals.
 
-.. list-table:: R15 outline and pin positions (replaced from the release run)
+.. list-table:: Outline and pin positions, R21
    :header-rows: 1
 
    * - Item
-     - R15 (um)
+     - R21 (um)
    * - Die
-     - 3,008.86 x 1,672.80, origin at the south-west corner
+     - 3,008.86 x 1,515.04, origin at the south-west corner
    * - Core
-     - 10.12, 10.88 to 2,998.74, 1,661.92 (2,988.62 x 1,651.04)
+     - 10.12, 10.88 to 2,998.74, 1,504.16 (2,988.62 x 1,493.28)
    * - North, lanes 0 to 3 (x)
      - 524.63 to 724.73, 1,084.45 to 1,284.55, 1,644.27 to 1,844.37, 2,204.09 to 2,404.19
    * - North, lanes 4 to 7 (x)
@@ -74,15 +72,15 @@ block has no other supply and no pin on met4 or met5 for signals.
    * - South, sample groups 0 to 3 (x)
      - 510.83 to 753.25, 758.31 to 1,500.75, 1,508.11 to 2,250.55, 2,255.61 to 2,503.09
    * - West, pass-through inputs (y)
-     - 797.30 to 1,297.78, ``fclk`` at 1,044.14, ``frst_n`` at 1,047.54
+     - 732.02 to 1,231.82, ``fclk`` at 978.86, ``frst_n`` at 982.26
    * - West, scan and test (y)
-     - 662.66 to 747.66
+     - 596.70 to 681.70
    * - East, pass-through outputs (y)
-     - 797.30 to 1,297.78
+     - 732.02 to 1,231.82
    * - East, ``pclk``, ``presetn`` and APB (y)
-     - 415.82 to 747.66
+     - 349.86 to 681.70
    * - Supply pins (y, both edges)
-     - 60 ``VDD`` from 38.08 to 1,642.88 and 61 ``VSS`` from 24.48 to 1,656.48, 1.6 um wide at a
+     - 54 ``VDD`` from 38.08 to 1,479.68 and 55 ``VSS`` from 24.48 to 1,493.28, 1.6 um wide at a
        27.2 um pitch, 10.12 um long
 
 Clocks
@@ -313,10 +311,10 @@ rate, and leave at least one ``dclk`` period (12.5 ns) before the next edge. The
 held at 1 during shift, because the bypassed synchronizers pass them straight to the registers.
 
 Each chain shifts on its own clock, so the three shift clocks need no phase relation. The chains are
-stitched by location after placement. Their number and clocks are fixed, and their lengths will change
-with the release layout.
+stitched by location after placement. Their number and clocks are fixed, and their lengths can change
+with a new layout.
 
-.. list-table:: Scan chains, R15 (lengths replaced from the release run)
+.. list-table:: Scan chains, R21
    :header-rows: 1
 
    * - Chain
