@@ -379,6 +379,45 @@ R15 at tt on the bench's sustained eight-lane workload.
      - 2.5%
      - estimate, typical SRAM power plus 5 mW per SRAM
 
+Views
+-----
+
+``make handoff`` writes the views below from the final layout into one folder, reads each of them back
+with the tool that would use it, and only then writes a manifest with the commit, the run and the
+SHA-256 of every file. R21's manifest names commit afc6f79 and run R21. The abstract LEF and the three
+timing models are committed under ``views/``, and the committed files are the same as R21's, byte for
+byte.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``kilgore_jtl.lef``
+     - Abstract view, 3,008.86 x 1,515.04 um, with the signal pins of the DEF. Each met5 strap is a
+       shape of its supply pin across the whole block. The block is obstructed over its whole area on
+       li1 and met1 to met4, and not at all on met5.
+   * - ``kilgore_jtl.gds``
+     - Layout
+   * - ``kilgore_jtl.v``, ``kilgore_jtl.pg.v``
+     - Netlist without fill, tap and decap cells, the second with ``VDD`` and ``VSS`` connected.
+       Antenna diodes stay, because the SPEF holds their pins.
+   * - ``kilgore_jtl_func_ss_100C_1v60.lib``, ``kilgore_jtl_func_tt_025C_1v80.lib``,
+       ``kilgore_jtl_func_ff_n40C_1v95.lib``
+     - Timing models of ``func``, each from the sign-off's extraction of its corner
+   * - ``kilgore_jtl.max.spef``, ``kilgore_jtl.min.spef``
+     - The sign-off's extraction at maximum RC (ss) and minimum RC (ff)
+   * - ``constraints/``
+     - The ``func`` and ``shift`` constraints as signed off
+   * - ``kilgore_jtl_chip_clocks.sdc``
+     - ``gclk`` for chip timing with the netlist and SPEF. The chip sets ``jtl_instance`` and
+       ``jtl_dclk`` before reading it.
+
+The timing models keep the derates of the constraints (5% on every cell, 10% on the SRAM) and leave out
+the path exceptions given with ``-through`` or ``-to``, so they can be tighter than the sign-off. Their
+sample output arcs start at ``dclk``, so the models need no ``gclk`` definition. The common constraints
+call the sign-off tool's port budget procedures, which a reader of those files must provide.
+
 Figures that rest on the SRAM's typical view
 --------------------------------------------
 
