@@ -128,52 +128,83 @@ tree should deliver ``dclk`` to its lane launch registers at about the mean inse
 sample consumer's tree its ``dclk`` at about the mean ``gclk`` insertion. Any difference comes out of
 the budget.
 
-.. list-table:: Clock insertion at the registers, R15 (replaced from the release run)
+.. list-table:: Clock insertion and skew, R21 (ns)
+   :header-rows: 1
+
+   * - Clocks
+     - Corner
+     - Sinks
+     - Insertion with OCV (midway)
+     - Skew with OCV less CRPR (midway)
+     - Earliest arrival
+   * - ``dclk`` and ``gclk``
+     - ss
+     - 5,566
+     - 3.272 (3.116)
+     - 0.508 (0.249)
+     - 2.724
+   * - ``dclk`` and ``gclk``
+     - ff
+     - 5,566
+     - 1.200 (1.143)
+     - 0.235 (0.145)
+     - 0.948
+   * - ``fclk``
+     - ss
+     - 485
+     - 2.130 (2.028)
+     - 0.214 (0.096)
+     - 1.836
+   * - ``fclk``
+     - ff
+     - 485
+     - 0.814 (0.776)
+     - 0.099 (0.056)
+     - 0.683
+
+These figures are from R21's clock report. Each corner is timed with the derates of the constraints on
+the sign-off's extraction, maximum RC at ss and minimum RC at ff. Insertion is the latest late-derated
+arrival of the port's rising edge at any sink. Skew is the largest late arrival at one sink less the
+early arrival at another, less the common-path pessimism of the two. The midway figures take each sink's
+arrival halfway between its early and late edge, without OCV. The sinks of ``dclk`` and ``gclk`` are
+5,550 register clock pins and the 16 SRAM clock pins. The targets at ss are 3.5 and 0.6 ns for ``dclk``
+and ``gclk`` and 3.0 and 0.5 ns for ``fclk``, and R21 meets all four. The worst pair of ``dclk`` and
+``gclk`` at ss runs from a register in bit column 0 (3.272 ns late) to the clock pin of lane 6's SRAM
+(2.724 ns early).
+
+Of the 5,550 registers on the ``dclk`` tree, 4,921 (88.7%) are behind a clock gate, against a target of
+at least 85%. The sign-off's own clock check on R21 read 3.003 ns latency on ``gclk`` and 0.567 ns skew
+over its own pins.
+
+.. list-table:: Mean insertion at the registers, R21 (ns)
    :header-rows: 1
 
    * - Clock
      - Registers
-     - ss maximum (ns)
-     - ss skew (ns)
-     - ss mean (ns)
-     - ff maximum (ns)
-     - ff mean (ns)
+     - ss mean
+     - ff mean
    * - ``dclk`` and ``gclk``
-     - 5,565
-     - 3.363
-     - 0.547
-     - 3.111
-     - 1.301
-     - 1.215
+     - 5,550
+     - 2.986
+     - 1.070
    * - ``gclk`` alone
      - 385
-     - 3.340
-     - 0.288
-     - 3.202
-     - 1.283
-     - 1.236
+     - 3.003
+     - 1.051
    * - ``fclk``
      - 485
-     - 1.991
-     - 0.020
-     - 1.985
-     - 0.814
-     - 0.799
+     - 1.992
+     - 0.755
    * - ``pclk``
      - 387
-     - 0.839
-     - 0.019
-     - 0.831
-     - 0.364
-     - 0.360
+     - 0.997
+     - 0.392
 
-Insertion here is each register's arrival taken midway between its early and late edge, without OCV,
-from the port to the register clock pins. The SRAM clock pins are not included. The ss maximum and
-skew of ``dclk`` and ``fclk`` are R15's recorded figures (limits 3.5 / 0.6 ns and 3.0 / 0.5 ns).
-The other figures come from the project's clock report run again on R15's final layout and extraction
-for these notes, which gave R15's recorded figures again. The figures with OCV and with the SRAM clock
-pins are being added to the clock report and will replace these (see Not signed off). The sign-off's
-own clock check on R15 read 3.335 ns latency on ``gclk`` and 0.608 ns skew over its own pins.
+The mean is each register's midway arrival averaged over the registers of the clock, that is the flops
+and the scan lockup latch, with the SRAM clock pins left out. The clock report does not print it, so
+it was taken for these notes from a timing session of the ``func`` constraints on R21's final layout,
+with the same libraries and extractions as the clock report. The largest midway arrival and the
+midway spread of that session agree with the clock report's to the picosecond.
 
 Port budgets
 ------------
@@ -340,7 +371,7 @@ The chains hold 6,421 flops. The longest chain takes 925 shift cycles, 37 us per
 Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``. The lockup latch in chain 5
 (``sky130_fd_sc_hd__dlxtn_1``, open while ``dclk`` is low) holds the last ``dclk`` flop's bit through
 the high phase of ``dclk``, so a late ``gclk`` edge cannot take the next bit. It adds no shift cycle.
-The scan shift simulation of R15 passed on all eight chains of the routed netlist.
+In R21 the scan shift simulation passed on all eight chains of the routed netlist.
 
 The SRAMs are deselected in test mode and are not tested by scan. The read registers behind them
 load from deselected SRAM outputs in capture, so their captured values should be masked.
