@@ -9,7 +9,8 @@ and the rules of operation are in "Kilgore-JTL ports and registers", and the des
 "Kilgore-JTL specification". These notes give what the chip needs to connect, constrain and test it.
 
 The figures come from the release run R21, the whole ``make signoff`` with ``--record`` on commit
-afc6f79, unless another run is named. Each figure names its run.
+afc6f79, unless another run is named. The mean clock insertion was derived for these notes from R21's
+layout and extractions (see Clocks).
 
 Outline and pins
 ----------------
@@ -380,9 +381,9 @@ Power and IR drop
 -----------------
 
 The block is fed only at its met5 pins on the west and east edges. Figures are from the sign-off of
-R15 at tt on the bench's sustained eight-lane workload.
+R21 at tt on the bench's sustained eight-lane workload.
 
-.. list-table:: Power and static IR drop, R15 (replaced from the release run)
+.. list-table:: Power and static IR drop, R21
    :header-rows: 1
 
    * - Figure
@@ -390,7 +391,7 @@ R15 at tt on the bench's sustained eight-lane workload.
      - Limit
      - Basis
    * - Power on the workload
-     - 180.5 mW
+     - 177.9 mW
      - recorded
      - estimate, includes the SRAMs below
    * - of it in the SRAMs
@@ -398,15 +399,15 @@ R15 at tt on the bench's sustained eight-lane workload.
      -
      - estimate, typical SRAM view only
    * - of it in the clock network
-     - 26.6 mW
+     - 25.3 mW
      -
      -
    * - Static IR drop, ``VDD``
-     - 0.525% (9.45 mV)
+     - 0.695% (12.5 mV)
      - 2.5%
      - estimate, typical SRAM power plus 5 mW per SRAM
    * - Static IR drop, ``VSS``
-     - 0.519% (9.33 mV)
+     - 0.642% (11.6 mV)
      - 2.5%
      - estimate, typical SRAM power plus 5 mW per SRAM
 
@@ -456,9 +457,11 @@ The kit has a typical timing and power view of the SRAM only. The layout and sig
 ss and ff corners, with a 10% derate on the SRAM's own arcs in place of the 5% used elsewhere. The
 following figures are therefore estimates wherever an SRAM is involved:
 
-- setup and hold slack on paths into and out of the SRAMs (R15's worst over the whole block is
-  +1.076 ns setup at ss and +0.063 ns hold at ff),
-- the clock insertion and skew, which leave out the SRAM clock pins,
+- setup and hold slack on paths into and out of the SRAMs (R21's worst over the whole block is
+  +1.224 ns setup at ss and +0.077 ns hold at ff, both on paths without an SRAM),
+- the clock insertion and skew, whose sinks include the 16 SRAM clock pins (R21's earliest sink at
+  ss is the clock pin of lane 6's SRAM),
+- the timing models of the hand-off views at ss and ff, wherever a figure rests on an SRAM arc,
 - the SRAM power and the power total, and the static IR drop,
 - the address and mask pin transition of the SRAMs, held to the 1.5 ns limit of the constraints
   because the view's 0.04 ns limit is out of reach of every cell in the library.
@@ -550,17 +553,21 @@ L  S  N'  F    MS/s   Duty  K             Result
 
 .. mode table ends
 
-Not signed off
---------------
+Sign-off and open items
+-----------------------
 
-This section follows the project README, section "Status", and will be updated with it.
+R21 gave ``SIGNOFF PASS`` with 30 checks passed (frozen, levels, faults and record do not apply), and
+every own script of ``make signoff`` passed on the same layout: the proof of the final netlist against
+the CI stage with ``scan_en`` and ``test_mode`` free, the scan shift and four-state reset simulations
+and the latency check (5 cycles in all twelve bench runs) on the routed netlist, the clock report
+(7 of 7 checks) and the floorplan and scan check. The die size and the clock targets with OCV, which
+R15's layout missed, are met in R21.
 
-- Outline. R15's die is 5,033,000 um2 against a limit of 4,561,000 um2, because its core was sized
-  at 41.6% utilization by the synthesized netlist against the 46% target. The release layout is being
-  made at the smaller outline. Pin edges and groups stay, and their positions change.
-- Clock targets with OCV. Insertion and skew at ss with OCV and with the SRAM clock pins are not yet
-  reported. R15's midway insertion of 3.363 ns is about 3.53 ns late-derated against 3.5 ns, and its
-  skew of 0.547 ns is estimated at 0.71 to 0.81 ns with OCV against 0.6 ns.
-- Capture (``scan_en`` 0, ``test_mode`` 1) is not timed as a mode of its own, and no test patterns
-  or fault coverage figures exist for the block.
+These remain open whatever the verdict:
+
+- Capture (``scan_en`` 0, ``test_mode`` 1) is not timed as a mode of its own, and no test patterns or
+  fault coverage figures exist for the block.
+- Mutants 22 and 90 (registers that are never reset) and 98 and 113 (control logic) survive R21's draw.
+  Run R16 found with hand-applied copies and bounded proofs that none of them can show at the ports
+  under legal use, so no test catches them. They stay listed and are not proved equivalent.
 - Every figure listed under "Figures that rest on the SRAM's typical view".
