@@ -8,17 +8,16 @@ on ``fclk`` crosses from west to east, and APB on ``pclk`` enters on the east ed
 and the rules of operation are in "Kilgore-JTL ports and registers", and the design is derived in
 "Kilgore-JTL specification". These notes give what the chip needs to connect, constrain and test it.
 
-Layout figures come from run R15 (commit 24c5a5d), the last whole sign-off. The layout is being redone
-at a smaller outline, and every R15 figure below will be replaced from the release run. Each figure
-names its run, and the figures that will change stand in tables.
+The figures come from the release run R21, the whole ``make signoff`` with ``--record`` on commit
+afc6f79, unless another run is named. The mean clock insertion was derived for these notes from R21's
+layout and extractions (see Clocks).
 
 Outline and pins
 ----------------
 
-The block is a rectangle with its long edges north and south. The release layout must fit a die of at
-most 4,561,000 um2, which is a core of about 2,988 x 1,494 um (2:1) with a 10 um margin on every
-side. R15 is larger (see the R15 table below). Pins stay on the same edges and in the same groups
-when the outline changes. Only their positions along the edges move.
+The block is a rectangle with its long edges north and south. R21's die is 3,008.86 x 1,515.04 um
+(4,558,544 um2, within the limit of 4,561,000 um2), and its core of 2,988.62 x 1,493.28 um (2.00:1)
+leaves a margin of 10.12 um on the west and east edges and 10.88 um on the north and south edges.
 
 .. list-table:: Pin groups
    :header-rows: 1
@@ -54,15 +53,15 @@ grid runs out to both edges, and each strap end is a pin as long as the die marg
 alternate ``VDD`` and ``VSS``, so the chip can join its met5 grid at any strap end on either edge. The
 block has no other supply and no pin on met4 or met5 for signals.
 
-.. list-table:: R15 outline and pin positions (replaced from the release run)
+.. list-table:: Outline and pin positions, R21
    :header-rows: 1
 
    * - Item
-     - R15 (um)
+     - R21 (um)
    * - Die
-     - 3,008.86 x 1,672.80, origin at the south-west corner
+     - 3,008.86 x 1,515.04, origin at the south-west corner
    * - Core
-     - 10.12, 10.88 to 2,998.74, 1,661.92 (2,988.62 x 1,651.04)
+     - 10.12, 10.88 to 2,998.74, 1,504.16 (2,988.62 x 1,493.28)
    * - North, lanes 0 to 3 (x)
      - 524.63 to 724.73, 1,084.45 to 1,284.55, 1,644.27 to 1,844.37, 2,204.09 to 2,404.19
    * - North, lanes 4 to 7 (x)
@@ -74,15 +73,15 @@ block has no other supply and no pin on met4 or met5 for signals.
    * - South, sample groups 0 to 3 (x)
      - 510.83 to 753.25, 758.31 to 1,500.75, 1,508.11 to 2,250.55, 2,255.61 to 2,503.09
    * - West, pass-through inputs (y)
-     - 797.30 to 1,297.78, ``fclk`` at 1,044.14, ``frst_n`` at 1,047.54
+     - 732.02 to 1,231.82, ``fclk`` at 978.86, ``frst_n`` at 982.26
    * - West, scan and test (y)
-     - 662.66 to 747.66
+     - 596.70 to 681.70
    * - East, pass-through outputs (y)
-     - 797.30 to 1,297.78
+     - 732.02 to 1,231.82
    * - East, ``pclk``, ``presetn`` and APB (y)
-     - 415.82 to 747.66
+     - 349.86 to 681.70
    * - Supply pins (y, both edges)
-     - 60 ``VDD`` from 38.08 to 1,642.88 and 61 ``VSS`` from 24.48 to 1,656.48, 1.6 um wide at a
+     - 54 ``VDD`` from 38.08 to 1,479.68 and 55 ``VSS`` from 24.48 to 1,493.28, 1.6 um wide at a
        27.2 um pitch, 10.12 um long
 
 Clocks
@@ -130,52 +129,83 @@ tree should deliver ``dclk`` to its lane launch registers at about the mean inse
 sample consumer's tree its ``dclk`` at about the mean ``gclk`` insertion. Any difference comes out of
 the budget.
 
-.. list-table:: Clock insertion at the registers, R15 (replaced from the release run)
+.. list-table:: Clock insertion and skew, R21 (ns)
+   :header-rows: 1
+
+   * - Clocks
+     - Corner
+     - Sinks
+     - Insertion with OCV (midway)
+     - Skew with OCV less CRPR (midway)
+     - Earliest arrival
+   * - ``dclk`` and ``gclk``
+     - ss
+     - 5,566
+     - 3.272 (3.116)
+     - 0.508 (0.249)
+     - 2.724
+   * - ``dclk`` and ``gclk``
+     - ff
+     - 5,566
+     - 1.200 (1.143)
+     - 0.235 (0.145)
+     - 0.948
+   * - ``fclk``
+     - ss
+     - 485
+     - 2.130 (2.028)
+     - 0.214 (0.096)
+     - 1.836
+   * - ``fclk``
+     - ff
+     - 485
+     - 0.814 (0.776)
+     - 0.099 (0.056)
+     - 0.683
+
+These figures are from R21's clock report. Each corner is timed with the derates of the constraints on
+the sign-off's extraction, maximum RC at ss and minimum RC at ff. Insertion is the latest late-derated
+arrival of the port's rising edge at any sink. Skew is the largest late arrival at one sink less the
+early arrival at another, less the common-path pessimism of the two. The midway figures take each sink's
+arrival halfway between its early and late edge, without OCV. The sinks of ``dclk`` and ``gclk`` are
+5,550 register clock pins and the 16 SRAM clock pins. The targets at ss are 3.5 and 0.6 ns for ``dclk``
+and ``gclk`` and 3.0 and 0.5 ns for ``fclk``, and R21 meets all four. The worst pair of ``dclk`` and
+``gclk`` at ss runs from a register in bit column 0 (3.272 ns late) to the clock pin of lane 6's SRAM
+(2.724 ns early).
+
+Of the 5,550 registers on the ``dclk`` tree, 4,921 (88.7%) are behind a clock gate, against a target of
+at least 85%. The sign-off's own clock check on R21 read 3.003 ns latency on ``gclk`` and 0.567 ns skew
+over its own pins.
+
+.. list-table:: Mean insertion at the registers, R21 (ns)
    :header-rows: 1
 
    * - Clock
      - Registers
-     - ss maximum (ns)
-     - ss skew (ns)
-     - ss mean (ns)
-     - ff maximum (ns)
-     - ff mean (ns)
+     - ss mean
+     - ff mean
    * - ``dclk`` and ``gclk``
-     - 5,565
-     - 3.363
-     - 0.547
-     - 3.111
-     - 1.301
-     - 1.215
+     - 5,550
+     - 2.986
+     - 1.070
    * - ``gclk`` alone
      - 385
-     - 3.340
-     - 0.288
-     - 3.202
-     - 1.283
-     - 1.236
+     - 3.003
+     - 1.051
    * - ``fclk``
      - 485
-     - 1.991
-     - 0.020
-     - 1.985
-     - 0.814
-     - 0.799
+     - 1.992
+     - 0.755
    * - ``pclk``
      - 387
-     - 0.839
-     - 0.019
-     - 0.831
-     - 0.364
-     - 0.360
+     - 0.997
+     - 0.392
 
-Insertion here is each register's arrival taken midway between its early and late edge, without OCV,
-from the port to the register clock pins. The SRAM clock pins are not included. The ss maximum and
-skew of ``dclk`` and ``fclk`` are R15's recorded figures (limits 3.5 / 0.6 ns and 3.0 / 0.5 ns).
-The other figures come from the project's clock report run again on R15's final layout and extraction
-for these notes, which gave R15's recorded figures again. The figures with OCV and with the SRAM clock
-pins are being added to the clock report and will replace these (see Not signed off). The sign-off's
-own clock check on R15 read 3.335 ns latency on ``gclk`` and 0.608 ns skew over its own pins.
+The mean is each register's midway arrival averaged over the registers of the clock, that is the flops
+and the scan lockup latch, with the SRAM clock pins left out. The clock report does not print it, so
+it was taken for these notes from a timing session of the ``func`` constraints on R21's final layout,
+with the same libraries and extractions as the clock report. The largest midway arrival and the
+midway spread of that session agree with the clock report's to the picosecond.
 
 Port budgets
 ------------
@@ -313,10 +343,10 @@ rate, and leave at least one ``dclk`` period (12.5 ns) before the next edge. The
 held at 1 during shift, because the bypassed synchronizers pass them straight to the registers.
 
 Each chain shifts on its own clock, so the three shift clocks need no phase relation. The chains are
-stitched by location after placement. Their number and clocks are fixed, and their lengths will change
-with the release layout.
+stitched by location after placement. Their number and clocks are fixed, and their lengths can change
+with a new layout.
 
-.. list-table:: Scan chains, R15 (lengths replaced from the release run)
+.. list-table:: Scan chains, R21
    :header-rows: 1
 
    * - Chain
@@ -342,7 +372,7 @@ The chains hold 6,421 flops. The longest chain takes 925 shift cycles, 37 us per
 Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``. The lockup latch in chain 5
 (``sky130_fd_sc_hd__dlxtn_1``, open while ``dclk`` is low) holds the last ``dclk`` flop's bit through
 the high phase of ``dclk``, so a late ``gclk`` edge cannot take the next bit. It adds no shift cycle.
-The scan shift simulation of R15 passed on all eight chains of the routed netlist.
+In R21 the scan shift simulation passed on all eight chains of the routed netlist.
 
 The SRAMs are deselected in test mode and are not tested by scan. The read registers behind them
 load from deselected SRAM outputs in capture, so their captured values should be masked.
@@ -351,9 +381,9 @@ Power and IR drop
 -----------------
 
 The block is fed only at its met5 pins on the west and east edges. Figures are from the sign-off of
-R15 at tt on the bench's sustained eight-lane workload.
+R21 at tt on the bench's sustained eight-lane workload.
 
-.. list-table:: Power and static IR drop, R15 (replaced from the release run)
+.. list-table:: Power and static IR drop, R21
    :header-rows: 1
 
    * - Figure
@@ -361,7 +391,7 @@ R15 at tt on the bench's sustained eight-lane workload.
      - Limit
      - Basis
    * - Power on the workload
-     - 180.5 mW
+     - 177.9 mW
      - recorded
      - estimate, includes the SRAMs below
    * - of it in the SRAMs
@@ -369,17 +399,56 @@ R15 at tt on the bench's sustained eight-lane workload.
      -
      - estimate, typical SRAM view only
    * - of it in the clock network
-     - 26.6 mW
+     - 25.3 mW
      -
      -
    * - Static IR drop, ``VDD``
-     - 0.525% (9.45 mV)
+     - 0.695% (12.5 mV)
      - 2.5%
      - estimate, typical SRAM power plus 5 mW per SRAM
    * - Static IR drop, ``VSS``
-     - 0.519% (9.33 mV)
+     - 0.642% (11.6 mV)
      - 2.5%
      - estimate, typical SRAM power plus 5 mW per SRAM
+
+Views
+-----
+
+``make handoff`` writes the views below from the final layout into one folder, reads each of them back
+with the tool that would use it, and only then writes a manifest with the commit, the run and the
+SHA-256 of every file. R21's manifest names commit afc6f79 and run R21. The abstract LEF and the three
+timing models are committed under ``views/``, and the committed files are the same as R21's, byte for
+byte.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``kilgore_jtl.lef``
+     - Abstract view, 3,008.86 x 1,515.04 um, with the signal pins of the DEF. Each met5 strap is a
+       shape of its supply pin across the whole block. The block is obstructed over its whole area on
+       li1 and met1 to met4, and not at all on met5.
+   * - ``kilgore_jtl.gds``
+     - Layout
+   * - ``kilgore_jtl.v``, ``kilgore_jtl.pg.v``
+     - Netlist without fill, tap and decap cells, the second with ``VDD`` and ``VSS`` connected.
+       Antenna diodes stay, because the SPEF holds their pins.
+   * - ``kilgore_jtl_func_ss_100C_1v60.lib``, ``kilgore_jtl_func_tt_025C_1v80.lib``,
+       ``kilgore_jtl_func_ff_n40C_1v95.lib``
+     - Timing models of ``func``, each from the sign-off's extraction of its corner
+   * - ``kilgore_jtl.max.spef``, ``kilgore_jtl.min.spef``
+     - The sign-off's extraction at maximum RC (ss) and minimum RC (ff)
+   * - ``constraints/``
+     - The ``func`` and ``shift`` constraints as signed off
+   * - ``kilgore_jtl_chip_clocks.sdc``
+     - ``gclk`` for chip timing with the netlist and SPEF. The chip sets ``jtl_instance`` and
+       ``jtl_dclk`` before reading it.
+
+The timing models keep the derates of the constraints (5% on every cell, 10% on the SRAM) and leave out
+the path exceptions given with ``-through`` or ``-to``, so they can be tighter than the sign-off. Their
+sample output arcs start at ``dclk``, so the models need no ``gclk`` definition. The common constraints
+call the sign-off tool's port budget procedures, which a reader of those files must provide.
 
 Figures that rest on the SRAM's typical view
 --------------------------------------------
@@ -388,9 +457,11 @@ The kit has a typical timing and power view of the SRAM only. The layout and sig
 ss and ff corners, with a 10% derate on the SRAM's own arcs in place of the 5% used elsewhere. The
 following figures are therefore estimates wherever an SRAM is involved:
 
-- setup and hold slack on paths into and out of the SRAMs (R15's worst over the whole block is
-  +1.076 ns setup at ss and +0.063 ns hold at ff),
-- the clock insertion and skew, which leave out the SRAM clock pins,
+- setup and hold slack on paths into and out of the SRAMs (R21's worst over the whole block is
+  +1.224 ns setup at ss and +0.077 ns hold at ff, both on paths without an SRAM),
+- the clock insertion and skew, whose sinks include the 16 SRAM clock pins (R21's earliest sink at
+  ss is the clock pin of lane 6's SRAM),
+- the timing models of the hand-off views at ss and ff, wherever a figure rests on an SRAM arc,
 - the SRAM power and the power total, and the static IR drop,
 - the address and mask pin transition of the SRAMs, held to the 1.5 ns limit of the constraints
   because the view's 0.04 ns limit is out of reach of every cell in the library.
@@ -482,17 +553,21 @@ L  S  N'  F    MS/s   Duty  K             Result
 
 .. mode table ends
 
-Not signed off
---------------
+Sign-off and open items
+-----------------------
 
-This section follows the project README, section "Status", and will be updated with it.
+R21 gave ``SIGNOFF PASS`` with 30 checks passed (frozen, levels, faults and record do not apply), and
+every own script of ``make signoff`` passed on the same layout: the proof of the final netlist against
+the CI stage with ``scan_en`` and ``test_mode`` free, the scan shift and four-state reset simulations
+and the latency check (5 cycles in all twelve bench runs) on the routed netlist, the clock report
+(7 of 7 checks) and the floorplan and scan check. The die size and the clock targets with OCV, which
+R15's layout missed, are met in R21.
 
-- Outline. R15's die is 5,033,000 um2 against a limit of 4,561,000 um2, because its core was sized
-  at 41.6% utilization by the synthesized netlist against the 46% target. The release layout is being
-  made at the smaller outline. Pin edges and groups stay, and their positions change.
-- Clock targets with OCV. Insertion and skew at ss with OCV and with the SRAM clock pins are not yet
-  reported. R15's midway insertion of 3.363 ns is about 3.53 ns late-derated against 3.5 ns, and its
-  skew of 0.547 ns is estimated at 0.71 to 0.81 ns with OCV against 0.6 ns.
-- Capture (``scan_en`` 0, ``test_mode`` 1) is not timed as a mode of its own, and no test patterns
-  or fault coverage figures exist for the block.
+These remain open whatever the verdict:
+
+- Capture (``scan_en`` 0, ``test_mode`` 1) is not timed as a mode of its own, and no test patterns or
+  fault coverage figures exist for the block.
+- Mutants 22 and 90 (registers that are never reset) and 98 and 113 (control logic) survive R21's draw.
+  Run R16 found with hand-applied copies and bounded proofs that none of them can show at the ports
+  under legal use, so no test catches them. They stay listed and are not proved equivalent.
 - Every figure listed under "Figures that rest on the SRAM's typical view".
