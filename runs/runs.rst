@@ -265,3 +265,14 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - 0.670 (run b, sign-off's cell area)
      - the ECO stage balances the clock regions on openroad's extraction, and three registers keep a
        gate copy: 3.272 and 0.508 ns with OCV (3.770 and 0.858 at worst before)
+   * - R21
+     - 484beeb; release commit afc6f79
+     - whole ``make signoff`` from a fresh clone, with ``--record``
+     - +1.224
+     - 0
+     - +0.077
+     - 733 tracks, no edge short
+     - 0 (router and KLayout deck)
+     - 0.668
+     - release 1.0: ``SIGNOFF PASS`` (30 passed) and every own script passes; clock report 3.272 and
+       0.508 ns with OCV; die 4,558,544 um2
