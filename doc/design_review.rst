@@ -164,8 +164,8 @@ followed from the global-route overflow of run R4, not from a review. It keeps t
 latency and the candidate lists, and the bench and the frame-path checks pass on it. Since the bit
 columns, one lane or south-band gate reaches registers across the whole die, so the trees below the
 gates grew to 2.7 ns and the insertion missed 3.5 ns (runs R11 to R13a). The layout now copies each
-gate to every tap that holds six or more of its registers, which is the rule of DR8 applied after
-placement; the RTL keeps its 36 gates.
+gate to every tap that holds three or more of its registers (six until run R20), which is the rule of
+DR8 applied after placement; the RTL keeps its 36 gates.
 
 Review of the bit columns and gate copies
 -----------------------------------------

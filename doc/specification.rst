@@ -502,10 +502,10 @@ one for the inner half of their taps. Regional gates (``sky130_fd_sc_hd__sdlclkp
 and trees are built only below them. A region covers one tap's neighbourhood, holds at most 250
 registers and is at most two buffer levels deep below its gate. The layout applies this to every gate:
 before the trunk is built it groups a gate's registers by their nearest tap and clones the gate once
-for each further tap that holds at least six of them (smaller groups join the nearest tap that has a
+for each further tap that holds at least three of them (smaller groups join the nearest tap that has a
 copy), and a group of more than 250 is split west to east into parts with a copy each. Every copy
 takes the gate's clock, enable and test enable and drives one part. The 36 gates of the RTL stand as
-155 gates at the taps (run R20).
+186 gates at the taps (run R21).
 
 The regions are balanced in two places. After the tree is built, each region short of the latest one
 gets delay cells in front of its gate on placement estimates. After detailed routing the ECO stage
