@@ -80,9 +80,8 @@ Open:
 ## Release 1.0
 
 Release 1.0 is commit afc6f79. Its `make signoff SIGNOFF_FLAGS=--record` from a fresh clone is run R21
-([record](runs/2026-12-20-r21-release-signoff.rst)), and `signoff run signoff/kilgore_jtl.toml
---release` on the same build is run R22 ([record](runs/2026-12-20-r22-release-bars.rst)).
-@@R22@@
+([record](runs/2026-12-20-r21-release-signoff.rst)), which gave `SIGNOFF PASS` with every own script
+passing. `signoff run signoff/kilgore_jtl.toml --release` on the same build is run R22.
 
 ## RTL freeze
 
