@@ -49,7 +49,9 @@ Verdict::
 
 Own scripts of ``make signoff``, all passing:
 
-- ``make handoff``: every view built and read back (manifest with commit afc6f79 and run R21).
+- ``make handoff``: every view built and read back (manifest with commit afc6f79 and run R21). Each
+  read-back was seen to fail on a broken copy of its view by ``make handoff-selftest``, run on R15's
+  views when the target was written, not on R21's.
 - ``make equiv-final``: the final netlist equals the CI stage's with ``scan_en`` and ``test_mode``
   free, each of the 150 gate copies paired with its original (exit 0).
 - Scan shift on the routed netlist: ``SCAN PASS 8 chains`` (925, 925, 925, 924, 925, 925 with 540 +
