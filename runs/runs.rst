@@ -276,3 +276,13 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - 0.668
      - release 1.0: ``SIGNOFF PASS`` (30 passed) and every own script passes; clock report 3.272 and
        0.508 ns with OCV; die 4,558,544 um2
+   * - R22
+     - 484beeb; release commit afc6f79
+     - ``signoff run --release`` on R21's build
+     - +1.224
+     - 0
+     - +0.077
+     - as R21
+     - 0 (KLayout deck)
+     - 0.668
+     - release bars pass: ``SIGNOFF PASS`` (31 passed, ``record`` within R21's figures)

@@ -70,7 +70,7 @@ Closed since the first full pass (R15):
 
 Open:
 - Mutant survivors of R21's draw: 22 and 90 (never-reset registers), 98 and 113 in control logic
-  (107 in R15's draw). Hand-applied copies and bounded proofs (R16) found that none of them can show at
+  (107 in the draws of R15 and R22). Hand-applied copies and bounded proofs (R16) found that none of them can show at
   the ports under legal use, so no test catches them; they stay listed, not proved equivalent.
 - Capture mode (`scan_en` low, `test_mode` high) has no constraint mode and no test patterns, and no
   `[[fault]]` is planted for the sign-off's fault check, so it is not applicable.
@@ -81,7 +81,10 @@ Open:
 
 Release 1.0 is commit afc6f79. Its `make signoff SIGNOFF_FLAGS=--record` from a fresh clone is run R21
 ([record](runs/2026-12-20-r21-release-signoff.rst)), which gave `SIGNOFF PASS` with every own script
-passing. `signoff run signoff/kilgore_jtl.toml --release` on the same build is run R22.
+passing. `signoff run signoff/kilgore_jtl.toml --release` on the same build is run R22
+([record](runs/2026-12-20-r22-release-bars.rst)): `SIGNOFF PASS` with 31 checks passed (frozen, levels
+and faults not applicable), the run's figures within their bands of R21's recorded ones. Release 1.0 is
+signed off.
 
 ## RTL freeze
 
