@@ -27,7 +27,7 @@ Trials
   0.45 and 0.35. Cause addressed: in A2 detailed routing cleared every draw's remaining overflow in
   about a minute with no violation, so the global router's margins were stricter than pin access
   needs, and its overflow no longer told whether a floorplan routes.
-- **A3** (commit 6b51a43). The south SRAM row turned to R0 and moved onto a 61.6 um south band, so
+- **A3** (on a trial branch from 634da20, not kept on main). The south SRAM row turned to R0 and moved onto a 61.6 um south band, so
   that both rows read into one 589 um band between them, with the outer columns in the ends beside
   the south row and each column's sample pins under it. Cause addressed: the crossbars' area, and
   data crossing between columns.

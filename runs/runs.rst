@@ -245,7 +245,7 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - the 95 gate copies and their test enables are proved equal to their originals; ``make
        equiv-final`` joins ``make signoff``
    * - R19
-     - 484beeb (frozen RTL); flow commits cb12aef, 634da20, 6a95076, 6b51a43
+     - 484beeb (frozen RTL); flow commits cb12aef, 634da20, 6a95076, and trial A3 not kept
      - global route on three placer draws, detailed route on A2 and A2b
      - not read
      - not read
