@@ -459,3 +459,35 @@ handoff-selftest: handoff-views
 	sed 's/u_gap_gate/u_gap_gates/' $(HANDOFF_DIR)/$(DESIGN)_chip_clocks.sdc > $(HANDOFF_SELFTEST)/$(DESIGN)_chip_clocks.sdc
 	@$(call expect_failure,chip_clocks.sdc,NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
 	  CHIP_CLOCKS=$(HANDOFF_SELFTEST)/$(DESIGN)_chip_clocks.sdc $(CHECK_CLOCKS),no gap gate output)
+
+# RELEASE 1.1: THE LANE-LOSS ECO
+# The RTL and bench of release 1.0 stay as they are. The ECO's patches are applied to copies under
+# build/eco, whose synthesis gives the netlist that the ECO's sign-off compares with its final layout.
+.PHONY: eco-rtl eco-bench eco-synth
+ECO_DIR = $(BUILD)/eco
+ECO_RTL_PATCH = eco/lane_lost_rtl.patch
+ECO_BENCH_PATCH = eco/lane_lost_bench.patch
+ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).synth.v
+
+eco-rtl: $(ECO_DIR)/rtl/.done
+$(ECO_DIR)/rtl/.done: $(RTL_FILES) $(ECO_RTL_PATCH)
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)/rtl
+	cp $(RTL_FILES) $(ECO_DIR)/rtl/
+	patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	touch $@
+
+eco-bench: $(ECO_DIR)/tb/.done
+$(ECO_DIR)/tb/.done: tb/$(DESIGN)_tb.sv $(ECO_BENCH_PATCH)
+	rm -rf $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)/tb
+	cp tb/$(DESIGN)_tb.sv $(ECO_DIR)/tb/
+	patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $(ECO_BENCH_PATCH)
+	touch $@
+
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_DIR)/rtl/.done tools/synth.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_common.sdc \
+  $(SRAM_VIEWS)/.done
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"

@@ -183,6 +183,22 @@ with ``lane_valid[p]`` at 0 takes the lane out of sync, and words are ignored un
 start-of-multiframe word. LANE_STATUS shows the sync state of the lanes in the pending or active set,
 and 0 for the others.
 
+From release 1.1 a lane of the active set that leaves sync is reported in ERROR.LANE_LOST. Lane *p*
+leaves sync in cycle *a* when it is in sync and ``lane_valid[p]`` is 0 in cycle *a*. The loss counts
+when the lane belongs to the active set with ENABLE at 1 in cycle *a* + 1, the cycle in which the
+lane's port register holds the word. At a mode change the new set is the active one from cycle B on,
+so a loss in cycle B - 1 counts for the lanes of the new set. Cases that users meet:
+
+- A lane that leaves the active set at a mode change reports no loss from cycle B - 1 on, although it is
+  still written for one multiframe. A lane that joins the active set at B reports a loss only if it is
+  in sync and then leaves sync. A set with ENABLE at 0 has no lanes, so after a change to it no loss
+  is reported.
+- A link drop on every lane in one cycle reports each lane of the active set that was in sync, and
+  only those, with the same snapshot.
+- A lane out of sync stays out of sync until its next valid start-of-multiframe word, so a loss is
+  reported once for each time the lane was in sync. ``drst_n`` takes every lane out of sync without
+  a loss, since the active set returns to its reset value (ENABLE 0).
+
 A word presented in cycle *a* is written into the buffer at the end of cycle *a* + 1 and read at the
 end of the cycle in which its read address is loaded plus one. The release delay of a word is the
 number of cycles from its write to its read. Each lane is read from its first read cycle onwards
@@ -366,13 +382,16 @@ STATUS
 ERROR
   Bit 0 SYSREF_WINDOW, bit 1 UNPACK_MISS (a delivered row needed a position outside a slot's
   candidate list; that slot is output as 0 and the other slots are unchanged), bit 2 DROPPED (valid data in the empty multiframe of a mode change),
-  bits 15 to 8 LANE_SKEW, one per physical lane. Each bit is set by its event and cleared by writing
-  1. Events reach ERROR with a status snapshot, so a snapshot that arrives at the clearing write's
-  edge leaves its bits set, and an event that happened on ``dclk`` shortly before the write but
-  arrives with a later snapshot sets its bit again after the clear.
+  bits 15 to 8 LANE_SKEW, one per physical lane, bits 23 to 16 LANE_LOST, one per physical lane (a
+  lane of the active set left sync, see "Lane input"; release 1.1 on, reserved and 0 in release 1.0).
+  Each bit is set by its event and cleared by writing 1. Events reach ERROR with a status snapshot, so
+  a snapshot that arrives at the clearing write's edge leaves its bits set, and an event that happened
+  on ``dclk`` shortly before the write but arrives with a later snapshot sets its bit again after the
+  clear. A snapshot carries every event since the previous one, so events of one cycle, such as a
+  link drop on every lane, set their bits at the same ``pclk`` edge.
 
 IRQ_ENABLE
-  The same bits as ERROR. ``apb_irq`` is 1 while any enabled ERROR bit is 1, one ``pclk`` cycle after
+  The same bits as ERROR, LANE_LOST included. ``apb_irq`` is 1 while any enabled ERROR bit is 1, one ``pclk`` cycle after
   the bits change.
 
 LANE_STATUS
