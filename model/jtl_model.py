@@ -742,3 +742,110 @@ def describe(mode):
         positions = " ".join(str(position) for position in row.positions)
         lines.append(f"{index:3d} {row.end_octet:4d} {row.frame_word:4d}  {positions}")
     return "\n".join(lines)
+
+
+# LANE SYNC AND LANE_LOST
+
+@dataclass(frozen=True)
+class LaneCycle:
+    valid: int  # lane_valid, bit p for physical lane p
+    somf: int  # lane_somf
+    gate: int  # write gate open
+    active: int  # lanes of the active set, 0 with ENABLE at 0
+
+
+@dataclass(frozen=True)
+class LaneReport:
+    sync: int  # in sync with the word in the port register
+    lost: int  # LANE_LOST events raised in this cycle
+
+
+class LaneSync:
+    """Port registers and sync state of the lanes, loaded only through each lane's write gate.
+
+    The word presented in cycle a is in the port register in cycle a + 1, so a lane that leaves
+    sync in cycle a raises its loss in cycle a + 1, for the active set of that cycle.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.port_valid = 0
+        self.port_somf = 0
+        self.in_sync = 0  # before the word in the port register
+
+    def step(self, cycle):
+        if cycle.active & ~cycle.gate:
+            raise ScheduleError(f"active lanes {cycle.active:#04x} with write gates {cycle.gate:#04x}")
+
+        sync = self.port_valid & (self.port_somf | self.in_sync)
+        lost = self.in_sync & ~self.port_valid & cycle.active
+
+        # Registers behind closed gates keep their values
+        kept = ~cycle.gate
+        self.in_sync = self.in_sync & kept | sync & cycle.gate
+        self.port_valid = self.port_valid & kept | cycle.valid & cycle.gate
+        self.port_somf = self.port_somf & kept | cycle.somf & cycle.gate
+        return LaneReport(sync, lost)
+
+    def run(self, cycles):
+        return [self.step(cycle) for cycle in cycles]
+
+
+# ERROR AND IRQ_ENABLE
+
+SYSREF_WINDOW = 1 << 0
+UNPACK_MISS = 1 << 1
+DROPPED = 1 << 2
+LANE_SKEW_SHIFT = 8
+LANE_LOST_SHIFT = 16
+ERROR_BITS = 0x00FF_FF07
+
+
+def lane_lost_bits(lanes):
+    return lanes << LANE_LOST_SHIFT
+
+
+class EventCollector:
+    """Events raised on dclk since the last status snapshot."""
+
+    def __init__(self):
+        self.events = 0
+
+    def add(self, events):
+        self.events |= events
+
+    def snapshot(self):
+        carried, self.events = self.events, 0
+        return carried
+
+    def reset(self):
+        self.events = 0
+
+
+class ErrorRegisters:
+    """ERROR, IRQ_ENABLE and apb_irq, one pclk edge per call to edge()."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.error = 0
+        self.irq_enable = 0
+        self.irq = False
+
+    def edge(self, snapshot=0, write=None):
+        clear = 0
+        enable = self.irq_enable
+        if write is not None:
+            register, data = write
+            if register == "ERROR":
+                clear = data & ERROR_BITS
+            elif register == "IRQ_ENABLE":
+                enable = data & ERROR_BITS
+
+        # apb_irq is registered from the bits before this edge
+        self.irq = bool(self.error & self.irq_enable)
+        self.error = self.error & ~clear | snapshot & ERROR_BITS
+        self.irq_enable = enable
