@@ -155,7 +155,10 @@ first load at the third. In test mode the synchronizers are bypassed.
   The APB registers return to their reset values (including ERROR and IRQ_ENABLE). The active mode,
   a pending set already delivered to ``dclk``, SYSREF arming and the data path are not affected. A
   commit or arm that is in flight when ``presetn`` falls is either delivered whole, with the values
-  written before the commit, or not at all.
+  written before the commit, or not at all. A snapshot that is taken on ``dclk`` in the few cycles
+  before or after ``presetn`` falls can be lost with its events, while events that are only gathered
+  when it falls set their ERROR bits after the reset. Software therefore reads LANE_STATUS after
+  ``presetn`` rather than relying on ERROR for events near the reset.
 
 ``frst_n`` alone
   The pass-through valid flags return to 0. The pass-through data registers have no reset and keep
@@ -180,8 +183,8 @@ A lane is written into its buffer only while it belongs to the pending or the ac
 multiframe after it leaves the active set, and as long as the old read schedule still reads it. A lane enters sync at a valid start-of-multiframe word,
 which is written at address 0, and each following valid word is written at the next address. A cycle
 with ``lane_valid[p]`` at 0 takes the lane out of sync, and words are ignored until the next valid
-start-of-multiframe word. LANE_STATUS shows the sync state of the lanes in the pending or active set,
-and 0 for the others.
+start-of-multiframe word. LANE_STATUS shows the sync state of the lanes whose write gate is open
+(see below), and 0 for the others.
 
 From release 1.1 a lane of the active set that leaves sync is reported in ERROR.LANE_LOST. Lane *p*
 leaves sync in cycle *a* when it is in sync and ``lane_valid[p]`` is 0 in cycle *a*. The loss counts
@@ -195,9 +198,22 @@ so a loss in cycle B - 1 counts for the lanes of the new set. Cases that users m
   is reported.
 - A link drop on every lane in one cycle reports each lane of the active set that was in sync, and
   only those, with the same snapshot.
+- A mode change whose empty multiframe is a relink gap drops the lanes of the old set while that set
+  is still active, so each of them that was in sync reports a loss. Software that changes modes this
+  way clears bits 23 to 16 of IRQ_ENABLE before the commit, and clears ERROR.LANE_LOST once
+  STATUS.SCHEDULED has fallen.
 - A lane out of sync stays out of sync until its next valid start-of-multiframe word, so a loss is
   reported once for each time the lane was in sync. ``drst_n`` takes every lane out of sync without
   a loss, since the active set returns to its reset value (ENABLE 0).
+- The snapshot that carries a loss can still show the lane in sync in LANE_STATUS, when the loss falls
+  in the cycle in which the snapshot is taken on ``dclk``. The next snapshot shows it out of sync, so
+  software that reads LANE_STATUS on the interrupt reads it again 8 ``pclk`` cycles later.
+
+A lane's sync state is kept only while its write gate is open. A lane that leaves the sets keeps the
+state it had when its gate closed, and takes it up again when the gate reopens in the pending set. A
+stale state can therefore show in LANE_STATUS until the lane's next start-of-multiframe word, which
+arrives long before the lane can join the active set. LANE_STATUS shows a lane while its write gate is
+open, which includes the multiframe after it leaves the active set.
 
 A word presented in cycle *a* is written into the buffer at the end of cycle *a* + 1 and read at the
 end of the cycle in which its read address is loaded plus one. The release delay of a word is the
@@ -428,8 +444,9 @@ Status crossing
   STATUS (but DCLK_RESET), LANE_STATUS, SYSREF_STATUS, ACTIVE_* and the events behind ERROR reach the
   APB side as one snapshot, refreshed continuously by a four-phase handshake. A read returns the last complete snapshot, so a read that races an update returns the
   snapshot before or after it, never a mixture. Events are never lost or counted twice, except that a
-  ``dclk`` reset clears events not yet carried by a snapshot. The snapshot repeats every 8 ``pclk``
-  cycles.
+  ``dclk`` reset clears events that the ``pclk`` side has not yet taken (a snapshot already taken on
+  ``dclk`` but not yet on ``pclk`` is lost with them), and except near ``presetn`` (see "Resets"). The
+  snapshot repeats every 8 ``pclk`` cycles.
 
 Commits and mode changes
 ------------------------
