@@ -105,6 +105,7 @@ ci-check: $(CI_DEF)
 # A small and a large PNG of a placed layout; PICTURE_DEF names another one.
 PYTHON_EXE ?= python3
 PICTURE_DEF ?= $(RESULTS)/3_place.def
+PICTURE_MARK ?=
 PICTURE_DIR = $(BUILD)/pictures
 PICTURE_NAME = $(PICTURE_DIR)/$(basename $(notdir $(PICTURE_DEF)))
 .PHONY: picture
@@ -112,7 +113,7 @@ picture: $(PICTURE_DEF)
 	mkdir -p $(PICTURE_DIR)
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DEF) --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-	  --tap-cell sky130_fd_sc_hd__tapvpwrvgnd_1 --floorplan $(FLOW_WORK)/floorplan.json \
+	  --tap-cell sky130_fd_sc_hd__tapvpwrvgnd_1 --floorplan $(FLOW_WORK)/floorplan.json $(if $(PICTURE_MARK),--mark $(PICTURE_MARK)) \
 	  --png $(PICTURE_NAME).png 1200 --png $(PICTURE_NAME)_large.png 4800
 
 # The global router's congestion report of the last routing over the floorplan.
@@ -240,6 +241,7 @@ LATENCY_RUNS ?= $(BENCH_RUNS)
 LATENCY_NO_TRAFFIC ?=
 LATENCY_JOBS ?= 4
 LATENCY_DIR = $(SIM_DIR)/latency
+LATENCY_BENCH ?= tb/$(DESIGN)_tb.sv
 # The latency count of a row, from "Kilgore-JTL ports and registers", section "Sample output"
 LATENCY_CYCLES = 5
 
@@ -259,7 +261,7 @@ $(LATENCY_DIR)/%.log: SIM_TIME_LIMIT_S = 120
 $(LATENCY_DIR)/%.log: FORCE
 	@echo "latency run $*"
 	@start=$$(date +%s); \
-	  $(SIMULATE_NETLIST) $(SIM_SRAM_MODEL) $(LATENCY_NETLIST) tb/$(DESIGN)_tb.sv --top $(DESIGN)_tb +test=$* \
+	  $(SIMULATE_NETLIST) $(SIM_SRAM_MODEL) $(LATENCY_NETLIST) $(LATENCY_BENCH) --top $(DESIGN)_tb +test=$* \
 	    > $@ 2>&1; \
 	  echo "exit $$? seconds $$(($$(date +%s) - start))" > $(LATENCY_DIR)/$*.exit
 
@@ -295,9 +297,15 @@ equiv-final: $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_GOLDEN) $(SRAM_VIEWS)/.done
 # its final netlist against the CI stage and the simulations on its routed netlist. Every step runs even
 # after a failure, and the target fails if any step did. SIGNOFF_FLAGS=--record writes the run's figures
 # to runs/signoff.csv.
-.PHONY: signoff
+.PHONY: signoff signoff-base
 SIGNOFF_FLAGS ?=
 signoff: final
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: final
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
@@ -467,7 +475,7 @@ handoff-selftest: handoff-views
 ECO_DIR = $(BUILD)/eco
 ECO_RTL_PATCH = eco/lane_lost_rtl.patch
 ECO_BENCH_PATCH = eco/lane_lost_bench.patch
-ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+ECO_RTL_FILES := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).synth.v
 
@@ -488,6 +496,83 @@ $(ECO_DIR)/tb/.done: tb/$(DESIGN)_tb.sv $(ECO_BENCH_PATCH)
 	touch $@
 
 eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): private SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): private RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_NETLIST): $(ECO_DIR)/rtl/.done tools/synth.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_common.sdc \
   $(SRAM_VIEWS)/.done
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(SYNTH_NOTES) $(SYNTH_DIR)/synth.log || true
+
+# ECO LAYOUT
+# The plan lists the cells to copy and the registers to add or rewire, from the two synthesized netlists.
+# The stage runs on a copy of release 1.0's final database and leaves 6_1_fill.odb, from which the flow's
+# last steps write the final database, DEF, netlist and GDS as for any layout.
+.PHONY: eco-plan eco-layout eco-picture
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/$(DESIGN)/eco
+ECO_PLAN = $(ECO_DIR)/plan.tcl
+ECO_LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco \
+  SYNTH_NETLIST_FILES=$(NETLIST) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
+
+eco-plan: $(ECO_PLAN)
+$(ECO_PLAN): $(NETLIST) $(ECO_NETLIST) flow/eco_cones.py
+	python3 flow/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --liberty $(CELL_LIBERTY) --out $@.tmp \
+	  2> $(ECO_DIR)/plan.log || { cat $(ECO_DIR)/plan.log; exit 1; }
+	grep -v '^changed' $(ECO_DIR)/plan.log
+	mv $@.tmp $@
+
+eco-layout: $(ECO_RESULTS)/6_final.def
+$(ECO_RESULTS)/6_final.def: $(RESULTS)/6_final.odb $(ECO_PLAN) flow/functional_eco.tcl flow/eco_scan.tcl \
+  flow/eco_repair.tcl flow/eco_extract.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	for name in 6_0_start 5_route 6_1_fill; do cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/$$name.sdc; done
+	ECO_PLAN=$(ECO_PLAN) ECO_START_CHAINS=$(RESULTS)/scan_chains.txt $(ECO_LAYOUT) run \
+	  RUN_SCRIPT=flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
+	test -f $(ECO_RESULTS)/6_1_fill.odb || { grep -B2 -A8 -m3 -E '^\[?ERROR|^Error' \
+	  $(FLOW_WORK)/logs/sky130hd/$(DESIGN)/eco/6_0_eco.log; exit 1; }
+	$(ECO_LAYOUT) do-6_final.sdc do-6_report do-gds
+
+# ECO SIGN-OFF
+# The same steps as for release 1.0, on the ECO's layout: its handoff views, the sign-off run of its own
+# configuration, the proof of its final netlist against the netlist that the cone copy left, with the test
+# inputs free, the scan shift through its chains, the four-state reset, the clock report on its
+# extractions, the floorplan and scan check, and the latency in every run of its bench on its routed netlist.
+.PHONY: signoff-eco handoff-eco
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_eco
+ECO_HANDOFF_RUN ?= unrecorded
+ECO_SIM_DIR = $(BUILD)/sim-eco
+ECO_BENCH_RUNS = $(shell python3 -c "import json, tomllib; \
+  runs = json.load(open('eco/design.json'))['bench']['plusargs']; \
+  runs += [a for b in tomllib.load(open('$(ECO_SIGNOFF_CONFIG)', 'rb')).get('extra_bench', []) for a in b['plusargs']]; \
+  print(' '.join(a.split('=', 1)[1] for a in runs))")
+ECO_VIEWS = RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(BUILD)/handoff-eco HANDOFF_WORK=$(BUILD)/handoff-eco-work \
+  SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) HANDOFF_RUN="$(ECO_HANDOFF_RUN)"
+
+handoff-eco: eco-layout
+	$(MAKE) handoff $(ECO_VIEWS)
+
+signoff-eco: eco-layout eco-bench
+	status=0; \
+	$(MAKE) handoff $(ECO_VIEWS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	$(MAKE) equiv-final EQUIV_FINAL_NETLIST=$(ECO_RESULTS)/6_final.v EQUIV_FINAL_GOLDEN=$(ECO_RESULTS)/6_0_cone_copy.v \
+	  EQUIV_FINAL_DIR=$(BUILD)/equiv_final_eco || status=1; \
+	$(MAKE) scan-sim NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt SIM_DIR=$(ECO_SIM_DIR) \
+	  || status=1; \
+	$(MAKE) reset-sim NETLIST=$(ECO_RESULTS)/6_final.v SIM_DIR=$(ECO_SIM_DIR) || status=1; \
+	$(MAKE) clock-report CLOCK_DEF=$(ECO_RESULTS)/6_final.def CLOCK_DIR=$(FLOW_WORK)/clock-eco \
+	  CLOCK_REPORT=$(FLOW_WORK)/clock_report_eco.txt CLOCK_SPEF_SLOW=$(ECO_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
+	  CLOCK_SPEF_FAST=$(ECO_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef || status=1; \
+	$(MAKE) check CHECK_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
+	$(MAKE) latency-check LATENCY_NETLIST=$(ECO_RESULTS)/6_final.v LATENCY_BENCH=$(ECO_DIR)/tb/$(DESIGN)_tb.sv \
+	  LATENCY_RUNS="$(ECO_BENCH_RUNS)" SIM_DIR=$(ECO_SIM_DIR) || status=1; \
+	exit $$status
+
+# The ECO's final layout with its added cells marked in red
+ECO_ADDED = $(ECO_DIR)/added_cells.txt
+eco-picture: $(ECO_RESULTS)/6_final.def
+	sed -n 's/^  added \([^ ]*\) .*/\1/p' $(FLOW_WORK)/reports/sky130hd/$(DESIGN)/eco/functional_eco.rpt > $(ECO_ADDED)
+	$(MAKE) picture PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_MARK=$(ECO_ADDED)

@@ -618,3 +618,53 @@ The outline, sized from the frozen netlist (run R19):
      - 2,988.62 x 1,493.28 um, 4.463 mm2, 2.00:1, long edges north and south
    * - Utilization by the synthesized netlist
      - 46.03%: 528,344 um2 of cells and 1,525,700 um2 of SRAMs
+
+Release 1.1: lane-loss interrupt
+--------------------------------
+
+Release 1.1 adds ERROR.LANE_LOST and the same bits in IRQ_ENABLE (:doc:`interface`, "Lane input" and
+"Register map"). The hardware is small. Each lane's port logic already holds the sync state and the
+valid flag of the word in its port register, so a lane of the active set that leaves sync is their AND
+with the active set's lane mask:
+
+- ``jtl_lane_in`` gives ``sync_lost``, in sync while the port register holds no valid word. The write
+  gate is open for every lane of the active set, so the sync register does fall at the next edge.
+- ``jtl_lmfc`` gives the active set's lane mask, which is empty with ENABLE at 0.
+- The eight pulses join the events that the status snapshot carries, as bits 18 to 11 of the event
+  word, so the older bits keep their positions. The crossing and the register file take them like the
+  other events, with no change to their logic.
+
+This adds 40 flops: 8 gathered and 8 held event bits on ``dclk`` (ungated, like the other event bits),
+and on ``pclk`` 8 event bits of the snapshot copy, 8 ERROR bits and 8 IRQ_ENABLE bits. The read data of
+bits 23 to 16 and ``apb_irq`` take the new bits.
+
+The change is made as an ECO on release 1.0's final layout, whose RTL and scripts stay as they are. The
+RTL and bench changes are patches in ``eco/`` that ``make`` applies to copies under ``build/eco``. The
+patched RTL is synthesized with the release's script. Synthesis rebuilds unchanged logic in other
+gates, so ``flow/eco_cones.py`` compares the two netlists by function: every net of both is simulated
+on the same random register, port and macro values (register addresses enumerated), and a register is
+changed when one of its input pins has a new signature or depends on a new register. It finds the 40
+new registers and 9 changed ones (``apb_irq`` and ``apb_prdata`` bits 23 to 16), and copies 126 cells
+of their cones down to nets that the released netlist already has. The match by signature is not a
+proof, so the sign-off's equivalence check of the final netlist against the patched RTL's netlist
+decides.
+
+``flow/functional_eco.tcl`` then works on a copy of the released database. The layout carries no spare
+cells, so this is a base-layer ECO with the placement frozen:
+
+- Fill is taken out, the cone cells and registers are added and the changed registers rewired. The 48
+  gates of the old read data and interrupt cones that no longer drive anything are removed.
+- A new register is the scan flop of its synthesized cell. It takes the clock leaf net, scan enable and
+  starting place of the released register of the same word with the highest index, and joins that
+  register's scan chain right after it. The new ``dclk`` flops are ungated, like their siblings.
+- Cone cells start at the mean place of their neighbours. Every released cell is locked while the new
+  cells are legalized into free sites, and only the touched nets are routed again.
+- Repair runs on extractions at both corners with every released cell held, so it only sizes new cells
+  and buffers nets. A released cell that a repair step moves (a tie cell) is put back. Antennas are
+  repaired, fill is put back, and the flow's last steps write the final database, netlist and GDS.
+
+The ECO has its own sign-off configuration with the same locked limits. Its frozen items are the ports,
+pins, pin order, outline, placement and clock tree of release 1.0, with the removed gates and added
+flops listed as exceptions, and its goals bound the cells added, removed, resized and moved and the
+nets routed again.
+

@@ -18,6 +18,7 @@ STYLE = [
     ("die", (100, 7), 0xFFFFFF, 0x000000, 1, 2),
     ("pins", (100, 8), 0x000000, 0x000000, 0, 1),
     ("regions", (100, 9), 0xE07000, 0xE07000, 1, 2),
+    ("marked", (100, 10), 0xFF0000, 0x800000, 0, 1),
 ]
 
 # Supply straps of the grid; the met1 rails would cover the whole core.
@@ -26,6 +27,9 @@ HORIZONTAL_LAYER = "met5"
 
 # Standard cells are one or two rows high.
 MACRO_HEIGHT_UM = 20.0
+
+# Property that carries an instance's name
+INSTANCE_NAME = 1
 
 
 def read_def(def_file, lef_files):
@@ -40,6 +44,7 @@ def read_def(def_file, lef_files):
     config.cell_outline_layer = "OUTLINE"
     config.produce_placement_blockages = True
     config.placement_blockage_layer = "PLACEMENT_BLK"
+    config.instance_property_name = INSTANCE_NAME
     layout = db.Layout()
     layout.read(def_file, options)
     return layout
@@ -52,7 +57,7 @@ def find_layer(layout, name):
     return None
 
 
-def picture_layout(layout, pin_marker_um, tap_cell):
+def picture_layout(layout, pin_marker_um, tap_cell, marked, mark_um):
     top = layout.top_cell()
     picture = db.Layout()
     picture.dbu = layout.dbu
@@ -76,6 +81,12 @@ def picture_layout(layout, pin_marker_um, tap_cell):
         else:
             cell.shapes(layers["cells"]).insert(box)
             cell_count += 1
+        if str(instance.property(INSTANCE_NAME)).replace("\\", "") in marked:
+            # Marked cells are far smaller than a pixel, so each gets a marker of fixed size.
+            centre = box.center()
+            half = int(mark_um / 2 / layout.dbu)
+            cell.shapes(layers["marked"]).insert(db.Box(centre.x - half, centre.y - half, centre.x + half,
+                                                        centre.y + half))
 
     # Supply wires of the top, split by layer
     for source, target in ((VERTICAL_LAYER, "straps_vertical"), (HORIZONTAL_LAYER, "straps_horizontal")):
@@ -155,10 +166,21 @@ def main():
     parser.add_argument("--tap-cell", default="", help="drawn apart from the other cells")
     parser.add_argument("--pin-marker", type=float, default=6.0, help="side of a pin marker in um")
     parser.add_argument("--floorplan", help="floorplan.json, whose placement regions are drawn as frames")
+    parser.add_argument("--mark", help="file of instance names, one a line, drawn as red markers")
+    parser.add_argument("--mark-size", type=float, default=12.0, help="side of a cell marker in um")
     args = parser.parse_args()
 
+    marked = set()
+    if args.mark:
+        marked = {line.strip().replace("\\", "") for line in open(args.mark) if line.strip()}
     layout = read_def(args.def_file, args.lef)
-    picture, cells, macros, pins = picture_layout(layout, args.pin_marker, args.tap_cell)
+    picture, cells, macros, pins = picture_layout(layout, args.pin_marker, args.tap_cell, marked, args.mark_size)
+    if marked:
+        count = picture.top_cell().shapes(picture.layer(*STYLE[-1][1], "marked")).size()
+        print(f"{args.mark}: {count} of {len(marked)} marked cells found")
+        if count != len(marked):
+            print("marked cells missing from the layout", file=sys.stderr)
+            return 1
     print(f"{args.def_file}: {cells} cells, {macros} macros, {pins} pin shapes")
     if args.floorplan:
         print(f"{args.floorplan}: {draw_regions(picture, args.floorplan)} placement regions")

@@ -9,6 +9,14 @@ synth = "build/eco/synth/kilgore_jtl.synth.v"
 def = "build/flow/results/sky130hd/kilgore_jtl/eco/6_final.def"
 gds = "build/flow/results/sky130hd/kilgore_jtl/eco/6_final.gds"
 
+# FROZEN
+# Release 1.1 is a base-layer ECO of release 1.0's routed layout. New cells go into free sites, no
+# released cell moves, and the clock tree keeps its cells and places.
+[frozen]
+start = "build/flow/results/sky130hd/kilgore_jtl/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the lane-loss ECO on release 1.0's final layout"
+
 # MODES
 [[mode]]
 name = "func"
