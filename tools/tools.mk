@@ -40,3 +40,4 @@ LAYOUT_UNMATCHED = grep -H -E '\[WARNING STA-(03(49|51|53|61|63|66)|047[0-9]|010
 
 include tools/equiv.mk
 include tools/sim.mk
+include tools/mutant_proofs.mk
