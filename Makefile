@@ -279,7 +279,7 @@ model-test:
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/bench
 
-ci: model-test bench-check bench-sim ci-flow equiv ci-early ci-check
+ci: model-test bench-check bench-sim ci-flow equiv ci-early ci-check eco-bench-check
 
 # FINAL NETLIST AGAINST THE CI STAGE
 # With scan_en and test_mode free, so that the proof takes in the scan paths and every copy of a regional clock
@@ -297,13 +297,13 @@ equiv-final: $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_GOLDEN) $(SRAM_VIEWS)/.done
 # its final netlist against the CI stage and the simulations on its routed netlist. Every step runs even
 # after a failure, and the target fails if any step did. SIGNOFF_FLAGS=--record writes the run's figures
 # to runs/signoff.csv.
+# Release 1.0 and the ECO of release 1.1 are signed off one after the other, or side by side with
+# SIGNOFF_JOBS=2, each then with fewer SIGNOFF_THREADS so that both fit in memory.
 .PHONY: signoff signoff-base
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 1
 signoff: final
-	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-base signoff-eco
 
 signoff-base: final
 	status=0; \
@@ -576,3 +576,9 @@ ECO_ADDED = $(ECO_DIR)/added_cells.txt
 eco-picture: $(ECO_RESULTS)/6_final.def
 	sed -n 's/^  added \([^ ]*\) .*/\1/p' $(FLOW_WORK)/reports/sky130hd/$(DESIGN)/eco/functional_eco.rpt > $(ECO_ADDED)
 	$(MAKE) picture PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_MARK=$(ECO_ADDED)
+
+# The ECO's lock, design and bench checks on the patched RTL and bench, in CI. Its mutants and coverage
+# run in make signoff.
+.PHONY: eco-bench-check
+eco-bench-check: eco-rtl eco-bench
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/eco-bench

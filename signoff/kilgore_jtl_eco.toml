@@ -15,7 +15,86 @@ gds = "build/flow/results/sky130hd/kilgore_jtl/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/sky130hd/kilgore_jtl/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the lane-loss ECO on release 1.0's final layout"
+reason = "the lane-loss ECO removes the gates of the old read data and interrupt cones that no longer drive anything, and adds 40 registers, which hang on their siblings' clock leaves"
+except = [
+  # gates of the old read data and interrupt cones that the rewired registers no longer load
+  "_068685_", "_068686_", "_068687_", "_068688_", "_069001_", "_069002_",
+  "_069004_", "_069005_", "_069006_", "_069007_", "_069008_", "_069009_",
+  "_087590_", "_087591_", "_087592_", "_087594_", "_087595_", "_087596_",
+  "_099887_", "_099890_", "_099891_", "_099892_", "_099893_", "_099894_",
+  "_099895_", "_099896_", "_099898_", "_099900_", "_099901_", "_099902_",
+  "_099903_", "_099904_", "_099905_", "_099906_", "_099907_", "_099908_",
+  "_099909_", "_099910_", "_099911_", "_099912_", "_099913_", "_099915_",
+  "_099916_", "_099917_", "_099918_", "_099919_", "_099920_", "rebuffer14191",
+  # the new registers, on the clock leaves of their siblings
+  "u_apb_regs.error[11]$_DFF_PP0_",
+  "u_apb_regs.error[12]$_DFF_PP0_",
+  "u_apb_regs.error[13]$_DFF_PP0_",
+  "u_apb_regs.error[14]$_DFF_PP0_",
+  "u_apb_regs.error[15]$_DFF_PP0_",
+  "u_apb_regs.error[16]$_DFF_PP0_",
+  "u_apb_regs.error[17]$_DFF_PP0_",
+  "u_apb_regs.error[18]$_DFF_PP0_",
+  "u_apb_regs.irq_enable[11]$_DFFE_PP0P_",
+  "u_apb_regs.irq_enable[12]$_DFFE_PP0P_",
+  "u_apb_regs.irq_enable[13]$_DFFE_PP0P_",
+  "u_apb_regs.irq_enable[14]$_DFFE_PP0P_",
+  "u_apb_regs.irq_enable[15]$_DFFE_PP0P_",
+  "u_apb_regs.irq_enable[16]$_DFFE_PP0P_",
+  "u_apb_regs.irq_enable[17]$_DFFE_PP0P_",
+  "u_apb_regs.irq_enable[18]$_DFFE_PP0P_",
+  "u_cfg_cdc.events[11]$_DFFE_PP0P_",
+  "u_cfg_cdc.events[12]$_DFFE_PP0P_",
+  "u_cfg_cdc.events[13]$_DFFE_PP0P_",
+  "u_cfg_cdc.events[14]$_DFFE_PP0P_",
+  "u_cfg_cdc.events[15]$_DFFE_PP0P_",
+  "u_cfg_cdc.events[16]$_DFFE_PP0P_",
+  "u_cfg_cdc.events[17]$_DFFE_PP0P_",
+  "u_cfg_cdc.events[18]$_DFFE_PP0P_",
+  "u_cfg_cdc.events_gathered[11]$_DFF_PP0_",
+  "u_cfg_cdc.events_gathered[12]$_DFF_PP0_",
+  "u_cfg_cdc.events_gathered[13]$_DFF_PP0_",
+  "u_cfg_cdc.events_gathered[14]$_DFF_PP0_",
+  "u_cfg_cdc.events_gathered[15]$_DFF_PP0_",
+  "u_cfg_cdc.events_gathered[16]$_DFF_PP0_",
+  "u_cfg_cdc.events_gathered[17]$_DFF_PP0_",
+  "u_cfg_cdc.events_gathered[18]$_DFF_PP0_",
+  "u_cfg_cdc.events_hold[11]$_DFFE_PP_",
+  "u_cfg_cdc.events_hold[12]$_DFFE_PP_",
+  "u_cfg_cdc.events_hold[13]$_DFFE_PP_",
+  "u_cfg_cdc.events_hold[14]$_DFFE_PP_",
+  "u_cfg_cdc.events_hold[15]$_DFFE_PP_",
+  "u_cfg_cdc.events_hold[16]$_DFFE_PP_",
+  "u_cfg_cdc.events_hold[17]$_DFFE_PP_",
+  "u_cfg_cdc.events_hold[18]$_DFFE_PP_",
+]
+
+# ECO TARGETS
+# The patch is 166 cells: 126 copied cone cells and 40 flops. Repair may add up to as many again, for the
+# eight lane-loss wires that cross from the lane logic to the control region (up to 2.5 mm, a buffer
+# every 300 um or so), the slew of the rewired read data and the antennas of the new long wires. The
+# removed cells are the old cones of the 9 rewired registers (about five gates each with their buffers).
+# No released cell moves or changes size. The router rewires the touched nets (about 430) and the
+# neighbours whose wires it moves where new wires pass, allowed at four per touched net.
+[[goal]]
+figure = "cells_added"
+max = 332
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1720
 
 # MODES
 [[mode]]
