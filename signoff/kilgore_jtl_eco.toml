@@ -132,3 +132,10 @@ built = "build/handoff-eco/kilgore_jtl.lef"
 [[rebuilt]]
 committed = "views/release-1.1/kilgore_jtl_func_*.lib"
 built = "build/handoff-eco/kilgore_jtl_func_*.lib"
+
+# LANE LOSS RUNS
+# design.json holds twelve runs at most, so the runs of ERROR.LANE_LOST stand here.
+[[extra_bench]]
+top = "kilgore_jtl_tb"
+files = ["build/eco/tb/kilgore_jtl_tb.sv"]
+plusargs = ["+test=lost_lanes", "+test=lost_change", "+test=lost_resets"]
