@@ -220,11 +220,12 @@ reset-sim: $(SIM_SRAM_MODEL)
 .PHONY: bench-sim
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=',1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_TB ?= tb/$(DESIGN)_tb.sv
 bench-sim: $(SIM_SRAM_MODEL)
 	@mkdir -p $(SIM_DIR)/bench
 	@rm -f $(SIM_DIR)/bench/*.log
 	status=0; for run in $(BENCH_RUNS); do \
-	  $(SIMULATE_RTL) $(SIM_SRAM_MODEL) $(BENCH_RTL) tb/$(DESIGN)_tb.sv --top $(DESIGN)_tb +test=$$run \
+	  $(SIMULATE_RTL) $(SIM_SRAM_MODEL) $(BENCH_RTL) $(BENCH_TB) --top $(DESIGN)_tb +test=$$run \
 	    > $(SIM_DIR)/bench/$$run.log 2>&1; code=$$?; \
 	  if [ $$code -ne 0 ] || ! grep -q '^BENCH PASS$$' $(SIM_DIR)/bench/$$run.log \
 	    || grep -q 'BENCH FAIL' $(SIM_DIR)/bench/$$run.log; then status=1; \
@@ -577,8 +578,14 @@ eco-picture: $(ECO_RESULTS)/6_final.def
 	sed -n 's/^  added \([^ ]*\) .*/\1/p' $(FLOW_WORK)/reports/sky130hd/$(DESIGN)/eco/functional_eco.rpt > $(ECO_ADDED)
 	$(MAKE) picture PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_MARK=$(ECO_ADDED)
 
-# The ECO's lock, design and bench checks on the patched RTL and bench, in CI. Its mutants and coverage
-# run in make signoff.
-.PHONY: eco-bench-check
+# The ECO's lock, design and bench checks on the patched RTL and bench, in CI, and every run of its bench
+# in the four-state simulator. The sign-off's bench check runs only the twelve runs of eco/design.json,
+# not the lane-loss runs, which its configuration lists as an extra bench, so the simulator run is the
+# one that passes or fails them here. Its mutants and coverage run in make signoff.
+.PHONY: eco-bench-check eco-bench-sim
 eco-bench-check: eco-rtl eco-bench
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/eco-bench
+	$(MAKE) --no-print-directory eco-bench-sim
+eco-bench-sim: eco-rtl eco-bench
+	$(MAKE) --no-print-directory bench-sim BENCH_RUNS="$(ECO_BENCH_RUNS)" BENCH_RTL="$(ECO_RTL_FILES)" \
+	  BENCH_TB=$(ECO_DIR)/tb/$(DESIGN)_tb.sv SIM_DIR=$(ECO_SIM_DIR)

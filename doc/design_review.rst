@@ -229,3 +229,71 @@ specification, the clock scripts and runs R6 to R16, and nothing run.
        (``make equiv-final`` in ``make signoff``), each copy paired with its original; the
        specification says so.
      - run R18, and ``make signoff`` (run R21)
+
+Release 1.1 review
+------------------
+
+The lane-loss change (ERROR.LANE_LOST) was reviewed on the same basis before its ECO: the requirements,
+the change as requested, :doc:`interface` and the RTL patch, by a reviewer with no part in it, and the
+model's author reported the cases that the interface left open. Each case was worked through, and the
+reviewer's were simulated on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER1
+     - Release 1.0's bench on the patched RTL fails every run with lane drops (``relink``: ERROR
+       0x00ff0000, ``change_gap``: 0x00030000 after each change, ``registers``: IRQ_ENABLE reads
+       0x00ffff07), and no run tests the new bits.
+     - serious
+     - The bench patch extends every ERROR, IRQ_ENABLE and ``apb_irq`` check to bits 23 to 16 with
+       the losses that each run causes, and adds runs for losses.
+     - the ECO's bench, its mutants and coverage in its sign-off
+   * - ER2
+     - A loss in the cycle in which the snapshot is taken on ``dclk`` reaches ERROR with a LANE_STATUS
+       that still shows the lane in sync, since the sync register falls at the end of that cycle (3 of
+       40 drops at shifting phases).
+     - minor
+     - None in the RTL, so that LANE_STATUS keeps its release 1.0 timing. The interface says that the
+       next snapshot, 8 ``pclk`` cycles later, shows the lane out of sync.
+     - worked through; reviewer's simulation
+   * - ER3
+     - ``presetn`` falling just after the ``dclk`` side took a snapshot loses the snapshot's events (a
+       loss 10.5 ns after the fall was never reported), while events gathered later are reported after
+       the reset. This holds for every ERROR bit since release 1.0.
+     - minor
+     - None in the RTL, which would need a take indication back to ``dclk``. The interface says that
+       events near ``presetn`` can be lost.
+     - reviewer's simulation
+   * - ER4
+     - A mode change whose empty multiframe is a relink gap drops the old set's lanes while that set is
+       active, so every such change sets LANE_LOST (0x000f0004 for a change from four to eight lanes).
+     - minor
+     - This is the requested rule. The interface says so and gives the software step (mask the bits
+       before the commit, clear them once SCHEDULED has fallen).
+     - bench runs ``change_gap`` and ``lost_change``
+   * - ER5
+     - LANE_STATUS shows a lane for one multiframe after it leaves the active set (0xFF at B + 10 after a
+       change from eight to four lanes), where the text said pending or active set only.
+     - minor
+     - Text only: LANE_STATUS follows the write gate, which the interface now says.
+     - reviewer's simulation
+   * - ER6
+     - A lane whose write gate is closed keeps a stale sync state, and shows it when the gate reopens in
+       the pending set, until its next start-of-multiframe word. The text did not say when sync is kept.
+     - minor
+     - Text only: sync is kept while the write gate is open. The stale state cannot reach the active
+       set, which comes at least 77 + 4 W cycles after the commit.
+     - model test of the sync rule; worked through
+   * - ER7
+     - The text said a ``dclk`` reset clears events "not yet carried", which left open a snapshot taken
+       on ``dclk`` but not yet on ``pclk``: the reset drops its acknowledge and it is lost.
+     - minor
+     - Text only: such a snapshot is lost with the reset.
+     - model test of ``drst_n``; worked through

@@ -446,7 +446,9 @@ Status crossing
   snapshot before or after it, never a mixture. Events are never lost or counted twice, except that a
   ``dclk`` reset clears events that the ``pclk`` side has not yet taken (a snapshot already taken on
   ``dclk`` but not yet on ``pclk`` is lost with them), and except near ``presetn`` (see "Resets"). The
-  snapshot repeats every 8 ``pclk`` cycles.
+  snapshot repeats every 8 ``pclk`` cycles. With the clocks at 80 and 50 MHz, an event in ``dclk``
+  cycle *c* sets its ERROR bit at a ``pclk`` edge from the second to the eighteenth after the end of
+  cycle *c*, which covers one snapshot missed by a cycle and the synchronizers on both ways.
 
 Commits and mode changes
 ------------------------
