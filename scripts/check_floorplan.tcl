@@ -278,10 +278,10 @@ proc ::driver_of {net} {
   return NULL
 }
 proc ::is_buffer {inst} {
-  regexp {__((clk)?buf_\d+|dlygate\w+|dlymetal\w+|clkdlybuf\w+)$} [[$inst getMaster] getName]
+  regexp {__((clk)?buf_\d+|bufbuf_\d+|dlygate\w+|dlymetal\w+|clkdlybuf\w+)$} [[$inst getMaster] getName]
 }
 proc ::is_inverter {inst} {
-  regexp {__((clk)?inv_\d+|bufinv_\d+)$} [[$inst getMaster] getName]
+  regexp {__((clk)?inv_\d+|clkinvlp_\d+|bufinv_\d+)$} [[$inst getMaster] getName]
 }
 proc ::clock_port {net} {
   set gap 0
@@ -314,9 +314,12 @@ proc ::scan_loads {net} {
       lappend found [list flop $inst]
     } elseif {$pin eq "D" && [string match *__dlxtn_* [[$inst getMaster] getName]]} {
       lappend found [list latch $inst]
-    } elseif {$pin eq "A" && ([is_buffer $inst] || [string match scan_out_gate_* [$inst getName]])} {
-      # the AND with scan_en in front of each scan output passes the chain in shift
-      set out [[$inst findITerm X] getNet]
+    } elseif {($pin eq "A" && ([is_buffer $inst] || [is_inverter $inst])) || \
+      ($pin in {A B} && [string match scan_out_gate_* [$inst getName]])} {
+      # The AND with scan_en in front of each scan output passes the chain in shift, on either input
+      # once timing repair has swapped them. Repair after placement also drives some scan inputs
+      # through inverter pairs, whose polarity the scan shift simulation checks.
+      set out [[$inst findITerm [expr {[is_inverter $inst] ? "Y" : "X"}]] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[scan_loads $out]
       }
@@ -434,7 +437,8 @@ verdict scan_chains [expr {$plan_ok && $unchained == 0 && [llength $chain_errors
   "chains by clock: $chain_ports, lengths $lengths, gclk behind a latch in $gclk_chains, $unchained flops unchained\
   [lrange $chain_errors 0 3]"
 
-# Scan enable: every SCE pin behind buffers only, each buffer driving at most 64 pins.
+# Scan enable: every SCE pin behind buffers only (or the inverter pairs of repair after placement), each
+# driving at most 64 pins.
 set enable_net [[$block findBTerm scan_en] getNet]
 set frontier [list $enable_net]
 set levels 0
@@ -450,6 +454,8 @@ while {[llength $frontier]} {
         incr reached
       } elseif {[[$iterm getMTerm] getName] eq "A" && [is_buffer $inst]} {
         lappend next [[$inst findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "A" && [is_inverter $inst]} {
+        lappend next [[$inst findITerm Y] getNet]
       }
     }
   }
