@@ -254,7 +254,9 @@ reviewer's were simulated on the patched RTL.
      - serious
      - The bench patch extends every ERROR, IRQ_ENABLE and ``apb_irq`` check to bits 23 to 16 with
        the losses that each run causes, and adds runs for losses.
-     - the ECO's bench, its mutants and coverage in its sign-off
+     - bench runs ``lost_lanes``, ``lost_change`` and ``lost_resets`` (the four-state simulator in CI
+       and on the ECO's routed netlist in ``make signoff``), the twelve runs of release 1.0 in the
+       ECO's sign-off, its mutants and coverage
    * - ER2
      - A loss in the cycle in which the snapshot is taken on ``dclk`` reaches ERROR with a LANE_STATUS
        that still shows the lane in sync, since the sync register falls at the end of that cycle (3 of
@@ -262,7 +264,8 @@ reviewer's were simulated on the patched RTL.
      - minor
      - None in the RTL, so that LANE_STATUS keeps its release 1.0 timing. The interface says that the
        next snapshot, 8 ``pclk`` cycles later, shows the lane out of sync.
-     - worked through; reviewer's simulation
+     - worked through; reviewer's simulation (no bench check: the bench's reference does not model
+       LANE_STATUS against the snapshot phase)
    * - ER3
      - ``presetn`` falling just after the ``dclk`` side took a snapshot loses the snapshot's events (a
        loss 10.5 ns after the fall was never reported), while events gathered later are reported after
@@ -270,7 +273,8 @@ reviewer's were simulated on the patched RTL.
      - minor
      - None in the RTL, which would need a take indication back to ``dclk``. The interface says that
        events near ``presetn`` can be lost.
-     - reviewer's simulation
+     - reviewer's simulation; bench run ``lost_resets`` checks a loss in the first cycle after
+       ``presetn`` ends
    * - ER4
      - A mode change whose empty multiframe is a relink gap drops the old set's lanes while that set is
        active, so every such change sets LANE_LOST (0x000f0004 for a change from four to eight lanes).
@@ -296,4 +300,4 @@ reviewer's were simulated on the patched RTL.
        on ``dclk`` but not yet on ``pclk``: the reset drops its acknowledge and it is lost.
      - minor
      - Text only: such a snapshot is lost with the reset.
-     - model test of ``drst_n``; worked through
+     - model test of ``drst_n``; bench run ``lost_resets``
