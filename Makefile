@@ -506,7 +506,8 @@ $(ECO_NETLIST): $(ECO_DIR)/rtl/.done tools/synth.tcl constraints/$(DESIGN)_func.
 	$(SYNTH_NOTES) $(SYNTH_DIR)/synth.log || true
 
 # ECO LAYOUT
-# The plan lists the cells to copy and the registers to add or rewire, from the two synthesized netlists.
+# The plan lists the cells to copy and the registers to add or rewire, from release 1.0's final netlist and
+# the patched RTL's synthesized netlist.
 # The stage runs on a copy of release 1.0's final database and leaves 6_1_fill.odb, from which the flow's
 # last steps write the final database, DEF, netlist and GDS as for any layout.
 .PHONY: eco-plan eco-layout eco-picture
@@ -516,8 +517,8 @@ ECO_LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_
   SYNTH_NETLIST_FILES=$(NETLIST) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
 
 eco-plan: $(ECO_PLAN)
-$(ECO_PLAN): $(NETLIST) $(ECO_NETLIST) flow/eco_cones.py
-	python3 flow/eco_cones.py --old $(NETLIST) --new $(ECO_NETLIST) --liberty $(CELL_LIBERTY) --out $@.tmp \
+$(ECO_PLAN): $(RESULTS)/6_final.v $(ECO_NETLIST) flow/eco_cones.py
+	python3 flow/eco_cones.py --old $(RESULTS)/6_final.v --new $(ECO_NETLIST) --liberty $(CELL_LIBERTY) --out $@.tmp \
 	  2> $(ECO_DIR)/plan.log || { cat $(ECO_DIR)/plan.log; exit 1; }
 	grep -v '^changed' $(ECO_DIR)/plan.log
 	mv $@.tmp $@

@@ -1,12 +1,14 @@
-"""Changed register cones between two synthesized netlists, as commands for the layout's ECO stage.
+"""Changed register cones between the released layout's netlist and a new synthesized netlist, as
+commands for the layout's ECO stage.
 
-Registers are paired by name. Synthesis of the changed RTL rebuilds unchanged logic in other gates, so
-nets are compared by function: every net of both netlists is simulated on the same random values of the
-registers, ports and macro outputs, and its signature is its value over all patterns. A register whose
-input pins keep their signatures is unchanged. For a changed or new register, the cells of its fan-in
-cone are copied down to nets that the old netlist already has, which the routed database still holds.
-A signature match is only likely, not proved: the sign-off's equivalence check of the final netlist
-against the new netlist decides.
+Registers are paired by name. Synthesis of the changed RTL rebuilds unchanged logic in other gates, and
+the layout flow had already rebuffered and restructured the released netlist, so nets are compared by
+function: every net of both netlists is simulated on the same random values of the registers, ports and
+macro outputs, with the test inputs at 0, and its signature is its value over all patterns. A register
+whose input pins keep their signatures is unchanged. For a changed or new register, the cells of its
+fan-in cone are copied down to nets that the released netlist already has. A signature match is only
+likely, not proved: the sign-off's equivalence check of the final netlist against the new netlist
+decides.
 """
 
 import argparse
@@ -15,10 +17,10 @@ import re
 import sys
 from collections import defaultdict
 
-CELL = re.compile(r"^\s*(sky130_\w+)\s+(\S+)\s*\($")
+CELL = re.compile(r"^(sky130_\w+) (\\\S+|\S+) ?\((.*)\)$")
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 PORT = re.compile(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?([^;]+);")
-SEQUENTIAL = re.compile(r"sky130_fd_sc_hd__(s?e?df\w+|dl\w+|s?dlclkp\w*)_\d+$")
+SEQUENTIAL = re.compile(r"sky130_fd_sc_hd__(s?e?df\w+|dl[xr]\w+|s?dlclkp\w*)_\d+$")
 MACRO = re.compile(r"sky130_sram_")
 
 
@@ -35,6 +37,12 @@ def database_name(name):
     if name.startswith("\\"):
         return name[1:].replace("[", "\\[").replace("]", "\\]")
     return name
+
+
+def bus_bits(net):
+    if net.startswith("{"):
+        return [database_name(bit.strip()) for bit in net.strip("{} ").split(",")]
+    return [net]
 
 
 def parse_liberty_outputs(path):
@@ -62,8 +70,12 @@ class Netlist:
         self.ports = {}
         self.driver = {}
         text = open(path).read()
-        for line in text.splitlines():
-            found = PORT.match(line)
+        text = re.sub(r"//[^\n]*", "", text)
+
+        # Statements end at semicolons, which no name here contains.
+        for statement in text.split(";"):
+            statement = " ".join(statement.split())
+            found = PORT.match(statement + ";")
             if found:
                 bits = [""]
                 if found.group(2):
@@ -72,25 +84,23 @@ class Netlist:
                 for name in found.group(3).split(","):
                     for bit in bits:
                         self.ports[name.strip() + bit] = found.group(1)
-        current = None
-        body = []
-        for line in text.splitlines():
-            found = CELL.match(line)
-            if found:
-                current = (found.group(1), database_name(found.group(2)))
-                body = []
                 continue
-            if current is not None:
-                body.append(line)
-                if line.rstrip().endswith(");"):
-                    master, name = current
-                    pins = {pin: database_name(net.strip()) for pin, net in PIN.findall(" ".join(body))}
-                    self.cells[name] = (master, pins)
-                    current = None
+            found = CELL.match(statement)
+            if found:
+                pins = {pin: database_name(net.strip()) for pin, net in PIN.findall(found.group(3))}
+                self.cells[database_name(found.group(2))] = (found.group(1), pins)
+        self.nets = set()
         for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
+                bits = bus_bits(net)
+                self.nets.update(bits)
                 if pin in outputs.get(master, ()):
-                    self.driver[net] = (name, pin)
+                    if len(bits) == 1:
+                        self.driver[net] = (name, pin)
+                    else:
+                        # A bus connection lists its most significant bit first.
+                        for index, bit in enumerate(reversed(bits)):
+                            self.driver[bit] = (name, f"{pin}[{index}]")
         for name, direction in self.ports.items():
             if direction == "input":
                 self.driver[name] = (None, name)
@@ -112,6 +122,9 @@ class Signatures:
         self.support = {}
 
     def leaf(self, name):
+        if name in ("net scan_en", "net test_mode"):
+            self.support[self.current][self.net] = 0
+            return 0
         if name not in self.leaves:
             self.leaves[name] = 1 << len(self.leaves)
         self.support[self.current][self.net] = self.leaves[name]
@@ -128,7 +141,7 @@ class Signatures:
         self.current = netlist
         support = self.support.setdefault(netlist, {})
         registers = netlist.registers()
-        for net in netlist.driver:
+        for net in sorted(netlist.nets | set(netlist.driver)):
             stack = [net]
             while stack:
                 top = stack[-1]
@@ -143,7 +156,7 @@ class Signatures:
                     continue
                 cell, pin = driver
                 if cell in registers:
-                    values[top] = self.leaf(f"register {cell} {pin} {top}")
+                    values[top] = self.leaf(f"register {cell} {pin}")
                     stack.pop()
                     continue
                 master, pins = netlist.cells[cell]
@@ -215,7 +228,7 @@ def main():
     # Only nets that are often 0 and often 1 are taken from the old netlist by signature. A rare
     # value, such as a wide compare, could match another function that the patterns never tell apart.
     least = Signatures.PATTERNS // 64
-    # Buffer outputs are left out, since the layout rebuilt the netlist's buffers.
+    # Buffer outputs are left out, so that new loads join the nets that the buffers take their value from.
     old_by_key = {}
     for net, key in old_keys.items():
         ones = key.bit_count()
@@ -249,7 +262,7 @@ def main():
         master, pins = new.cells[name]
         _, old_pins = old.cells[name]
         for pin, net in pins.items():
-            if pin in outputs[master] or pin == "CLK":
+            if pin in outputs[master] or pin == "CLK" or pin not in old_pins:
                 continue
             if pin_key(new_keys, net) != pin_key(old_keys, old_pins.get(pin)):
                 if MACRO.match(master):
@@ -257,8 +270,6 @@ def main():
                 else:
                     changed.append(name)
                 break
-    outputs_changed = [port for port, direction in new.ports.items()
-                       if direction == "output" and new_keys.get(port) != old_keys.get(port)]
 
     # CONE COPY
     copied = {}
@@ -311,8 +322,6 @@ def main():
     with open(args.out, "w") as plan:
         plan.write("# generated by flow/eco_cones.py from the two synthesized netlists\n")
         plan.write(f"# old {args.old}\n# new {args.new}\n")
-        for name in removed:
-            plan.write(f"eco_remove_register {{{name}}}\n")
         for cell, (master, connections) in copied.items():
             text = " ".join(f"{pin} {{{kind} {{{net}}}}}" for pin, (kind, net) in connections)
             plan.write(f"eco_add_cell {{{args.prefix}{cell}}} {master} {{{text}}}\n")
@@ -325,12 +334,11 @@ def main():
             text = " ".join(f"{pin} {{{kind} {{{net}}}}}" for pin, (kind, net) in connections if kind != "keep")
             plan.write(f"eco_rewire_register {{{name}}} {{{text}}}\n")
 
-    print(f"registers: {len(added)} added, {len(removed)} removed, {len(changed)} changed; "
-          f"{len(copied)} cells copied; outputs with new cones: {len(outputs_changed)}", file=sys.stderr)
+    # Registers that only the released layout has are its clock gate copies and scan lockup latches.
+    print(f"registers: {len(added)} added, {len(changed)} changed, {len(removed)} only in the old netlist; "
+          f"{len(copied)} cells copied", file=sys.stderr)
     for name in changed:
         print(f"changed {name}", file=sys.stderr)
-    for port in outputs_changed:
-        print(f"output {port}", file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -139,8 +139,85 @@ foreach item $plan_cells {
   lappend added_cells $inst
 }
 
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# CLOCK LEAVES
+# Each leaf net that clocks registers is traced back through buffers and inverters to its root, the
+# clock port or a clock gate. A new register takes the leaf of its sibling's root nearest to the sibling,
+# among the few nearest the one with the fewest sinks, so that no leaf gains more than a couple of pins
+# and its slew stays within the limit.
+proc is_clock_buffer {inst} {
+  regexp {__(clk)?(buf|inv|invlp|dlybuf\w*|dlygate\w*)_\d+$} [[$inst getMaster] getName]
+}
+proc clock_root {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
+    }
+    if {![is_clock_buffer $driver]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || ![string match "sky130_fd_sc_hd__s*df*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock getNet]
+  set name [$net getName]
+  if {![dict exists $leaves $name]} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    dict set leaves $name [dict create net $net root [clock_root $net] place [inst_center $driver] sinks 0]
+  }
+  dict with leaves $name {
+    incr sinks
+  }
+}
+proc leaf_for {sibling} {
+  set root [dict get $::leaves [[[$sibling findITerm CLK] getNet] getName] root]
+  lassign [inst_center $sibling] x y
+  set near {}
+  dict for {name leaf} $::leaves {
+    if {[dict get $leaf root] eq $root} {
+      lassign [dict get $leaf place] leaf_x leaf_y
+      lappend near [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $name]
+    }
+  }
+  set best ""
+  foreach pair [lrange [lsort -integer -index 0 $near] 0 5] {
+    set name [lindex $pair 1]
+    if {$best eq "" || [dict get $::leaves $name sinks] < [dict get $::leaves $best sinks]} {
+      set best $name
+    }
+  }
+  dict with ::leaves $best {
+    incr sinks
+  }
+  return [dict get $::leaves $best net]
+}
+
 # NEW REGISTERS
-# Each is the scan flop of its synthesized cell, clocked from its sibling's leaf net.
+# Each is the scan flop of its synthesized cell.
 set added_registers {}
 foreach item $plan_registers {
   lassign $item name master_name pins
@@ -159,7 +236,7 @@ foreach item $plan_registers {
   foreach {pin connection} $pins {
     lassign $connection kind net_name
     if {$kind eq "clock"} {
-      connect $inst $pin [[$sibling findITerm CLK] getNet]
+      connect $inst $pin [leaf_for $sibling]
     } else {
       connect $inst $pin [plan_net $kind $net_name]
     }
@@ -248,10 +325,6 @@ foreach name $removed_cells {
 # Registers start on their siblings. Cone cells start at the mean place of the released cells on their
 # nets and then move to the mean of all their neighbours a few times, so that chains of new cells settle
 # between the logic that they join.
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 set places {}
 foreach pair $added_registers {
   lassign $pair inst sibling
