@@ -507,7 +507,8 @@ $(ECO_NETLIST): $(ECO_DIR)/rtl/.done tools/synth.tcl constraints/$(DESIGN)_func.
 
 # ECO LAYOUT
 # The plan lists the cells to copy and the registers to add or rewire, from release 1.0's final netlist and
-# the patched RTL's synthesized netlist.
+# the patched RTL's synthesized netlist. These rules name release 1.0's results by the layout's own folder,
+# since the ECO's hand-off and checks run with RESULTS set to the ECO's folder.
 # The stage runs on a copy of release 1.0's final database and leaves 6_1_fill.odb, from which the flow's
 # last steps write the final database, DEF, netlist and GDS as for any layout.
 .PHONY: eco-plan eco-layout eco-picture
@@ -517,20 +518,20 @@ ECO_LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_
   SYNTH_NETLIST_FILES=$(NETLIST) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
 
 eco-plan: $(ECO_PLAN)
-$(ECO_PLAN): $(RESULTS)/6_final.v $(ECO_NETLIST) flow/eco_cones.py
-	python3 flow/eco_cones.py --old $(RESULTS)/6_final.v --new $(ECO_NETLIST) --liberty $(CELL_LIBERTY) --out $@.tmp \
+$(ECO_PLAN): $(LAYOUT_RESULTS)/6_final.v $(ECO_NETLIST) flow/eco_cones.py
+	python3 flow/eco_cones.py --old $(LAYOUT_RESULTS)/6_final.v --new $(ECO_NETLIST) --liberty $(CELL_LIBERTY) --out $@.tmp \
 	  2> $(ECO_DIR)/plan.log || { cat $(ECO_DIR)/plan.log; exit 1; }
 	grep -v '^changed' $(ECO_DIR)/plan.log
 	mv $@.tmp $@
 
 eco-layout: $(ECO_RESULTS)/6_final.def
-$(ECO_RESULTS)/6_final.def: $(RESULTS)/6_final.odb $(ECO_PLAN) flow/functional_eco.tcl flow/eco_scan.tcl \
+$(ECO_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/6_final.odb $(ECO_PLAN) flow/functional_eco.tcl flow/eco_scan.tcl \
   flow/eco_repair.tcl flow/eco_extract.tcl
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
-	for name in 6_0_start 5_route 6_1_fill; do cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/$$name.sdc; done
-	ECO_PLAN=$(ECO_PLAN) ECO_START_CHAINS=$(RESULTS)/scan_chains.txt $(ECO_LAYOUT) run \
+	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	for name in 6_0_start 5_route 6_1_fill; do cp $(LAYOUT_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/$$name.sdc; done
+	ECO_PLAN=$(ECO_PLAN) ECO_START_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt $(ECO_LAYOUT) run \
 	  RUN_SCRIPT=flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	test -f $(ECO_RESULTS)/6_1_fill.odb || { grep -B2 -A8 -m3 -E '^\[?ERROR|^Error' \
 	  $(FLOW_WORK)/logs/sky130hd/$(DESIGN)/eco/6_0_eco.log; exit 1; }
@@ -541,7 +542,7 @@ $(ECO_RESULTS)/6_final.def: $(RESULTS)/6_final.odb $(ECO_PLAN) flow/functional_e
 # configuration, the proof of its final netlist against the netlist that the cone copy left, with the test
 # inputs free, the scan shift through its chains, the four-state reset, the clock report on its
 # extractions, the floorplan and scan check, and the latency in every run of its bench on its routed netlist.
-.PHONY: signoff-eco handoff-eco
+.PHONY: signoff-eco handoff-eco handoff-selftest-eco
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
 ECO_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_eco
 ECO_HANDOFF_RUN ?= unrecorded
@@ -555,6 +556,8 @@ ECO_VIEWS = RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(BUILD)/handoff-eco HANDOFF_WORK
 
 handoff-eco: eco-layout
 	$(MAKE) handoff $(ECO_VIEWS)
+handoff-selftest-eco: eco-layout
+	$(MAKE) handoff-selftest $(ECO_VIEWS)
 
 signoff-eco: eco-layout eco-bench
 	status=0; \
