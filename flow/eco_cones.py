@@ -4,7 +4,9 @@ commands for the layout's ECO stage.
 Registers are paired by name. Synthesis of the changed RTL rebuilds unchanged logic in other gates, and
 the layout flow had already rebuffered and restructured the released netlist, so nets are compared by
 function: every net of both netlists is simulated on the same random values of the registers, ports and
-macro outputs, with the test inputs at 0, and its signature is its value over all patterns. A register
+macro outputs, and its signature is its value over all patterns. The test inputs take random values too,
+so that a new load of a reset joins the net behind the synchronizer's test bypass, not the synchronizer's
+own output, which shifts scan data in test mode. A register
 whose input pins keep their signatures is unchanged. For a changed or new register, the cells of its
 fan-in cone are copied down to nets that the released netlist already has. A signature match is only
 likely, not proved: the sign-off's equivalence check of the final netlist against the new netlist
@@ -122,9 +124,6 @@ class Signatures:
         self.support = {}
 
     def leaf(self, name):
-        if name in ("net scan_en", "net test_mode"):
-            self.support[self.current][self.net] = 0
-            return 0
         if name not in self.leaves:
             self.leaves[name] = 1 << len(self.leaves)
         self.support[self.current][self.net] = self.leaves[name]
