@@ -115,7 +115,7 @@ class Netlist:
 class Signatures:
     """The value of every net over PATTERNS random patterns, one bit a pattern."""
 
-    PATTERNS = 4096
+    PATTERNS = 8192
 
     def __init__(self, functions):
         self.functions = functions
@@ -127,12 +127,17 @@ class Signatures:
         if name not in self.leaves:
             self.leaves[name] = 1 << len(self.leaves)
         self.support[self.current][self.net] = self.leaves[name]
+        value = random.Random(name).getrandbits(self.PATTERNS)
         address = re.fullmatch(r"net apb_paddr\[(\d+)\]", name)
         if address:
-            # Register addresses are enumerated, so that every register's decode is often true.
+            # In the lower half of the patterns the register addresses are enumerated, so that every
+            # register's decode is often true; the upper half keeps random addresses, so that logic
+            # that differs only for other addresses is told apart too.
             bit = int(address.group(1))
-            return sum(1 << pattern for pattern in range(self.PATTERNS) if ((pattern % 32) * 4) >> bit & 1)
-        return random.Random(name).getrandbits(self.PATTERNS)
+            half = self.PATTERNS // 2
+            enumerated = sum(1 << pattern for pattern in range(half) if ((pattern % 32) * 4) >> bit & 1)
+            value = (value >> half << half) | enumerated
+        return value
 
     def net_values(self, netlist, outputs):
         """Signature and support (the leaves that the net depends on) of every driven net."""

@@ -146,9 +146,10 @@ proc inst_center {inst} {
 
 # CLOCK LEAVES
 # Each leaf net that clocks registers is traced back through buffers and inverters to its root, the
-# clock port or a clock gate. A new register takes the leaf of its sibling's root nearest to the sibling,
-# among the few nearest the one with the fewest sinks, so that no leaf gains more than a couple of pins
-# and its slew stays within the limit.
+# clock port or a clock gate. A new register takes the leaf of its sibling's root whose nearest sink is
+# nearest to the sibling, and no leaf takes more than two new registers: with eight on one leaf, or
+# with a leaf chosen by its driver's place, the clock slew at typical went over 150 ps.
+set leaf_added_max 2
 proc is_clock_buffer {inst} {
   regexp {__(clk)?(buf|inv|invlp|dlybuf\w*|dlygate\w*)_\d+$} [[$inst getMaster] getName]
 }
@@ -187,10 +188,10 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL"} {
       continue
     }
-    dict set leaves $name [dict create net $net root [clock_root $net] place [inst_center $driver] sinks 0]
+    dict set leaves $name [dict create net $net root [clock_root $net] sinks {} added 0]
   }
   dict with leaves $name {
-    incr sinks
+    lappend sinks [inst_center $inst]
   }
 }
 proc leaf_for {sibling} {
@@ -198,20 +199,22 @@ proc leaf_for {sibling} {
   lassign [inst_center $sibling] x y
   set near {}
   dict for {name leaf} $::leaves {
-    if {[dict get $leaf root] eq $root} {
-      lassign [dict get $leaf place] leaf_x leaf_y
-      lappend near [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $name]
+    if {[dict get $leaf root] ne $root || [dict get $leaf added] >= $::leaf_added_max} {
+      continue
     }
-  }
-  set best ""
-  foreach pair [lrange [lsort -integer -index 0 $near] 0 5] {
-    set name [lindex $pair 1]
-    if {$best eq "" || [dict get $::leaves $name sinks] < [dict get $::leaves $best sinks]} {
-      set best $name
+    set distance {}
+    foreach place [dict get $leaf sinks] {
+      lassign $place sink_x sink_y
+      lappend distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
     }
+    lappend near [list [tcl::mathfunc::min {*}$distance] $name]
   }
+  if {![llength $near]} {
+    error "no leaf of $root left for a register beside [$sibling getName]"
+  }
+  set best [lindex [lsort -integer -index 0 $near] 0 1]
   dict with ::leaves $best {
-    incr sinks
+    incr added
   }
   return [dict get $::leaves $best net]
 }
