@@ -553,6 +553,42 @@ L  S  N'  F    MS/s   Duty  K             Result
 
 .. mode table ends
 
+Release 1.1
+-----------
+
+Release 1.1 adds ERROR.LANE_LOST (bits 23 to 16, one per physical lane) and the same bits in
+IRQ_ENABLE, so that software learns of a lane that leaves sync while the link runs without polling
+LANE_STATUS ("Kilgore-JTL ports and registers", sections "Lane input" and "Register map"). Bits 23 to
+16 of both registers read 0 in release 1.0. Software that changes modes with a relink gap clears bits
+23 to 16 of IRQ_ENABLE before the commit and clears ERROR.LANE_LOST once STATUS.SCHEDULED has fallen,
+because the gap drops the old set's lanes while that set is still active.
+
+Release 1.1 is an ECO of release 1.0's layout with the placement frozen. Ports, pins, pin order,
+outline, the released cells' places, the clock tree's cells and the constraints are those of release
+1.0, so a chip that integrated release 1.0 keeps its floorplan, pin connections and constraints. These
+views change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.0
+   * - GDS, netlists with and without supply pins, SPEF
+     - the ECO's cells and wires (40 flops, the copied cones, repair buffers and diodes)
+   * - Abstract LEF
+     - same pins and obstructions; the antenna figures of pins whose nets the ECO routed again
+   * - ``func`` timing models at ss, tt and ff
+     - arc figures of the ports whose paths the ECO touched (``apb_pwdata[23:16]``, ``apb_prdata``,
+       ``apb_irq``) and small shifts elsewhere from the new loads on clock leaves
+   * - SDC, chip clock definitions
+     - none
+   * - Scan chains
+     - 40 flops more: chain 5 has 556 flops ahead of the lockup latch (941 in all) and chain 7 has
+       411, so the longest load takes 941 shift cycles; the chains hold 6,461 flops
+
+The committed LEF and models of release 1.1 are in ``views/release-1.1/``; those of release 1.0 stay
+in ``views/``.
+
 Sign-off and open items
 -----------------------
 

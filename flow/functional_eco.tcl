@@ -147,9 +147,9 @@ proc inst_center {inst} {
 # CLOCK LEAVES
 # Each leaf net that clocks registers is traced back through buffers and inverters to its root, the
 # clock port or a clock gate. A new register takes the leaf of its sibling's root whose nearest sink is
-# nearest to the sibling, and no leaf takes more than two new registers: with eight on one leaf, or
+# nearest to the sibling, and no leaf takes more than three new registers: with eight on one leaf, or
 # with a leaf chosen by its driver's place, the clock slew at typical went over 150 ps.
-set leaf_added_max 2
+set leaf_added_max 3
 proc is_clock_buffer {inst} {
   regexp {__(clk)?(buf|inv|invlp|dlybuf\w*|dlygate\w*)_\d+$} [[$inst getMaster] getName]
 }

@@ -21,12 +21,12 @@ except = [
   "_068685_", "_068686_", "_068687_", "_068688_", "_069001_", "_069002_",
   "_069004_", "_069005_", "_069006_", "_069007_", "_069008_", "_069009_",
   "_087590_", "_087591_", "_087592_", "_087594_", "_087595_", "_087596_",
-  "_099887_", "_099890_", "_099891_", "_099892_", "_099893_", "_099894_",
-  "_099895_", "_099896_", "_099897_", "_099898_", "_099900_", "_099901_",
-  "_099902_", "_099903_", "_099904_", "_099905_", "_099906_", "_099907_",
-  "_099908_", "_099909_", "_099910_", "_099911_", "_099912_", "_099913_",
-  "_099915_", "_099916_", "_099917_", "_099918_", "_099919_", "_099920_",
-  "rebuffer14191",
+  "_099887_", "_099889_", "_099890_", "_099891_", "_099892_", "_099893_",
+  "_099894_", "_099895_", "_099896_", "_099897_", "_099898_", "_099899_",
+  "_099900_", "_099901_", "_099902_", "_099903_", "_099904_", "_099905_",
+  "_099906_", "_099907_", "_099908_", "_099909_", "_099910_", "_099911_",
+  "_099912_", "_099913_", "_099914_", "_099915_", "_099916_", "_099917_",
+  "_099918_", "_099919_", "_099920_", "rebuffer14191",
   # the new registers, on leaves of their siblings' clocks
   "u_apb_regs.error[11]$_DFF_PP0_",
   "u_apb_regs.error[12]$_DFF_PP0_",
