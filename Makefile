@@ -506,6 +506,8 @@ $(ECO_NETLIST): $(ECO_DIR)/rtl/.done tools/synth.tcl constraints/$(DESIGN)_func.
 	$(SYNTH_NOTES) $(SYNTH_DIR)/synth.log || true
 
 # ECO LAYOUT
+# The flow's last steps run one call each: under make -j they would otherwise start together, and the
+# GDS step would read the final DEF before the report step has written it.
 # The plan lists the cells to copy and the registers to add or rewire, from release 1.0's final netlist and
 # the patched RTL's synthesized netlist. These rules name release 1.0's results by the layout's own folder,
 # since the ECO's hand-off and checks run with RESULTS set to the ECO's folder.
@@ -535,7 +537,9 @@ $(ECO_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/6_final.odb $(ECO_PLAN) flow/funct
 	  RUN_SCRIPT=flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	test -f $(ECO_RESULTS)/6_1_fill.odb || { grep -B2 -A8 -m3 -E '^\[?ERROR|^Error' \
 	  $(FLOW_WORK)/logs/sky130hd/$(DESIGN)/eco/6_0_eco.log; exit 1; }
-	$(ECO_LAYOUT) do-6_final.sdc do-6_report do-gds
+	$(ECO_LAYOUT) do-6_final.sdc
+	$(ECO_LAYOUT) do-6_report
+	$(ECO_LAYOUT) do-gds
 
 # ECO SIGN-OFF
 # The same steps as for release 1.0, on the ECO's layout: its handoff views, the sign-off run of its own
