@@ -506,8 +506,6 @@ $(ECO_NETLIST): $(ECO_DIR)/rtl/.done tools/synth.tcl constraints/$(DESIGN)_func.
 	$(SYNTH_NOTES) $(SYNTH_DIR)/synth.log || true
 
 # ECO LAYOUT
-# The flow's last steps run one call each: under make -j they would otherwise start together, and the
-# GDS step would read the final DEF before the report step has written it.
 # The plan lists the cells to copy and the registers to add or rewire, from release 1.0's final netlist and
 # the patched RTL's synthesized netlist. These rules name release 1.0's results by the layout's own folder,
 # since the ECO's hand-off and checks run with RESULTS set to the ECO's folder.
@@ -537,6 +535,7 @@ $(ECO_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/6_final.odb $(ECO_PLAN) flow/funct
 	  RUN_SCRIPT=flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	test -f $(ECO_RESULTS)/6_1_fill.odb || { grep -B2 -A8 -m3 -E '^\[?ERROR|^Error' \
 	  $(FLOW_WORK)/logs/sky130hd/$(DESIGN)/eco/6_0_eco.log; exit 1; }
+	@# one call a step: under make -j they would start together, and GDS would find no final DEF yet
 	$(ECO_LAYOUT) do-6_final.sdc
 	$(ECO_LAYOUT) do-6_report
 	$(ECO_LAYOUT) do-gds
