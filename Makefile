@@ -585,14 +585,17 @@ eco-picture: $(ECO_RESULTS)/6_final.def
 	sed -n 's/^  added \([^ ]*\) .*/\1/p' $(FLOW_WORK)/reports/sky130hd/$(DESIGN)/eco/functional_eco.rpt > $(ECO_ADDED)
 	$(MAKE) picture PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_MARK=$(ECO_ADDED)
 
-# The ECO's lock, design and bench checks on the patched RTL and bench, in CI, and every run of its bench
-# in the four-state simulator. The sign-off's bench check runs only the twelve runs of eco/design.json,
-# not the lane-loss runs, which its configuration lists as an extra bench, so the simulator run is the
-# one that passes or fails them here. Its mutants and coverage run in make signoff.
+# The ECO's lock, design and bench checks on the patched RTL and bench, in CI, and its lane-loss runs in
+# the four-state simulator. The sign-off's bench check runs only the twelve runs of eco/design.json, not
+# the lane-loss runs, which its configuration lists as an extra bench, so the simulator run is the one
+# that passes or fails them here. Its mutants and coverage run in make signoff. eco-bench-sim runs every
+# run of the ECO's bench in the simulator, and ECO_SIM_RUNS names fewer.
 .PHONY: eco-bench-check eco-bench-sim
+ECO_EXTRA_RUNS = $(filter-out $(BENCH_RUNS),$(ECO_BENCH_RUNS))
+ECO_SIM_RUNS ?= $(ECO_BENCH_RUNS)
 eco-bench-check: eco-rtl eco-bench
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/eco-bench
-	$(MAKE) --no-print-directory eco-bench-sim
+	$(MAKE) --no-print-directory eco-bench-sim ECO_SIM_RUNS="$(ECO_EXTRA_RUNS)"
 eco-bench-sim: eco-rtl eco-bench
-	$(MAKE) --no-print-directory bench-sim BENCH_RUNS="$(ECO_BENCH_RUNS)" BENCH_RTL="$(ECO_RTL_FILES)" \
+	$(MAKE) --no-print-directory bench-sim BENCH_RUNS="$(ECO_SIM_RUNS)" BENCH_RTL="$(ECO_RTL_FILES)" \
 	  BENCH_TB=$(ECO_DIR)/tb/$(DESIGN)_tb.sv SIM_DIR=$(ECO_SIM_DIR)
