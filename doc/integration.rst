@@ -599,11 +599,21 @@ and the latency check (5 cycles in all twelve bench runs) on the routed netlist,
 (7 of 7 checks) and the floorplan and scan check. The die size and the clock targets with OCV, which
 R15's layout missed, are met in R21.
 
+Release 1.1's figures come from run R25, ``make signoff`` from a clean clone of commit 2ab43d8, which
+built and signed off release 1.0 again (``SIGNOFF PASS``, R21's timing, power and IR figures) and release
+1.1 (``SIGNOFF PASS``, 31 checks passed, ``frozen`` and the ECO's goals among them; setup +1.205 ns, hold
++0.077 ns, IR drop 0.696%, 178.2 mW). Its clock report on the ECO's extractions gives 3.278 ns of
+``dclk`` and ``gclk`` insertion and 0.512 ns of skew with OCV, ``fclk`` 2.131 and 0.215 ns, and a gated
+share of 88.4%; the sixteen new ``dclk`` flops are ungated, like the other event bits. The other figures
+of these notes are release 1.0's; release 1.1 keeps its pins, constraints and port budgets.
+
 These remain open whatever the verdict:
 
 - Capture (``scan_en`` 0, ``test_mode`` 1) is not timed as a mode of its own, and no test patterns or
   fault coverage figures exist for the block.
-- Mutants 22 and 90 (registers that are never reset) and 98 and 113 (control logic) survive R21's draw.
-  Run R16 found with hand-applied copies and bounded proofs that none of them can show at the ports
-  under legal use, so no test catches them. They stay listed and are not proved equivalent.
+- Mutants 22 and 90 (registers that are never reset) and 98 and 113 (control logic) survive R21's draw,
+  and 22, 90, 107 and 113 the ECO's (R25). Run R16 found with hand-applied copies and bounded proofs that
+  none of them can show at the ports under legal use, so no test catches them. Proofs from reset with the
+  equivalence checker ended undecided (``make mutant-proofs``). They stay listed and are not proved
+  equivalent.
 - Every figure listed under "Figures that rest on the SRAM's typical view".

@@ -640,22 +640,22 @@ bits 23 to 16 and ``apb_irq`` take the new bits.
 
 The change is made as an ECO on release 1.0's final layout, whose RTL and scripts stay as they are. The
 RTL and bench changes are patches in ``eco/`` that ``make`` applies to copies under ``build/eco``. The
-patched RTL is synthesized with the release's script. Synthesis rebuilds unchanged logic in other
-gates, and the release's layout had already rebuffered and restructured its netlist, so nets that keep
-a synthesis name need not keep its function. ``flow/eco_cones.py`` therefore compares the patched RTL's
+patched RTL is synthesized with the release's script. Synthesis rebuilds unchanged logic in other gates,
+and the release's layout had already rebuffered and restructured its netlist, so nets that keep a
+synthesis name need not keep its function. ``flow/eco_cones.py`` therefore compares the patched RTL's
 netlist with release 1.0's final netlist by function: every net of both is simulated on the same random
-register, port and macro values (test inputs at 0, register addresses enumerated), and a register is
-changed when one of its input pins has a new signature or depends on a new register. It finds the 40
-new registers and 9 changed ones (``apb_irq`` and ``apb_prdata`` bits 23 to 16), and copies 126 cells
-of their cones down to nets that the final netlist already has. The match by signature is not a proof,
-so the sign-off's equivalence check of the ECO's final netlist against the patched RTL's netlist
-decides.
+register, port and macro values (8,192 patterns; the test inputs random too; the register addresses
+enumerated in half of the patterns and random in the other half), and a register is changed when one of
+its input pins has a new signature or depends on a new register. It finds the 40 new registers and 9
+changed ones (``apb_irq`` and ``apb_prdata`` bits 23 to 16), and copies 129 cells of their cones down to
+nets that the final netlist already has (runs R24 and R25). The match by signature is not a proof, so the
+sign-off's equivalence check of the ECO's final netlist against the patched RTL's netlist decides.
 
 ``flow/functional_eco.tcl`` then works on a copy of the released database. The layout carries no spare
 cells, so this is a base-layer ECO with the placement frozen:
 
-- Fill is taken out, the cone cells and registers are added and the changed registers rewired. The 48
-  gates of the old read data and interrupt cones that no longer drive anything are removed.
+- Fill is taken out, the cone cells and registers are added and the changed registers rewired. The 52
+  gates of the old read data and interrupt cones that no longer drive anything are removed (R24, R25).
 - A new register is the scan flop of its synthesized cell. Its sibling is the released register of the
   same word with the highest index, whose scan enable and starting place it takes, and whose scan chain
   it joins right after it. Its clock is the leaf net of the sibling's clock root (the port or gate

@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is the worst setup slack on ``dclk`` at the slow corner
 with 5% OCV and 3% uncertainty; hold is the worst at the fast corner. Area is standard-cell area
-without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
+without the SRAMs. Records: ``2026-12-20-rN-*.rst`` and ``2026-12-21-rN-*.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +286,51 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``.
      - 0 (KLayout deck)
      - 0.668
      - release bars pass: ``SIGNOFF PASS`` (31 passed, ``record`` within R21's figures)
+   * - R23
+     - patch in ``eco/`` on 484beeb
+     - release 1.1's ECO on release 1.0's final layout, built step by step, each checked with
+       ``signoff --only`` and the own scripts
+     - +1.206 (stage's extraction)
+     - 0
+     - +0.078 (stage's extraction)
+     - incremental, none reported
+     - 0 (router)
+     - 0.668 and the ECO's 240 cells
+     - cones found by simulation signatures against release 1.0's final netlist; what failed on the
+       way: equivalence of 13 and then 5 registers, scan shift on chains 5 and 7, clock slew 152.9 and
+       168.3 ps, port buffers, a deleted ECO folder
+   * - R24
+     - 484beeb and the patch; release 1.1 commit 998f2e0
+     - whole ``make signoff`` from a fresh clone with ``--record``: release 1.0 and the ECO of release
+       1.1, side by side; the ECO's sign-off run killed for memory, its rerun cut off with the machine
+     - 1.0: +1.224
+     - 0
+     - 1.0: +0.077
+     - as R21; ECO incremental
+     - 0 (KLayout deck), release 1.0
+     - 0.668; ECO 240 cells added, 52 removed
+     - release 1.0 ``SIGNOFF PASS`` again (30 passed) and every own script; release 1.1: 16 checks
+       passed before the kill, no verdict; every own script of the ECO passes
+   * - R25
+     - 484beeb and the patch; release 1.1 commit 2ab43d8
+     - whole ``make signoff`` from a fresh clone with ``--record``, empty build folder: release 1.0,
+       then the ECO of release 1.1 (96 minutes)
+     - 1.0: +1.224; 1.1: +1.205
+     - 0
+     - 1.0: +0.077; 1.1: +0.077
+     - as R21; ECO incremental, 1,483 nets routed again
+     - 0 (KLayout deck), both
+     - 0.668; ECO 237 cells added (and 3 diodes), 52 removed, 0 moved, 0 resized
+     - release 1.0 ``SIGNOFF PASS`` (30 passed); release 1.1 ``SIGNOFF PASS`` (31 passed, frozen and
+       goals included); every own script of both passes (ECO clock report 3.278 and 0.512 ns)
+   * - R26
+     - release 1.1 commit 2ab43d8
+     - ``signoff run signoff/kilgore_jtl_eco.toml --release`` on R25's build
+     - as R25
+     - 0
+     - as R25
+     - as R25
+     - 0 (KLayout deck)
+     - as R25
+     - release bars pass: ``SIGNOFF PASS kilgore_jtl_eco`` (32 passed, ``record`` within R25's
+       figures, ``frozen`` and goals held)

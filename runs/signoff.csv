@@ -15,3 +15,19 @@ kilgore_jtl,setup_slack_ns,1.22365
 kilgore_jtl,synth_cells,67401
 kilgore_jtl,timed_endpoints,31898
 kilgore_jtl,wire_length_um,7.37376e+06
+kilgore_jtl_eco,bench_cycles,5
+kilgore_jtl_eco,bench_throughput_gbps,20.48
+kilgore_jtl_eco,cell_area_um2,670521
+kilgore_jtl_eco,core_area_um2,4.46285e+06
+kilgore_jtl_eco,die_area_um2,4.55854e+06
+kilgore_jtl_eco,excepted_endpoints,5060
+kilgore_jtl_eco,exceptions,14
+kilgore_jtl_eco,hold_slack_ns,0.076926
+kilgore_jtl_eco,latency_spread_cycles,0
+kilgore_jtl_eco,max_delays_ns,83.611
+kilgore_jtl_eco,period_ns,12.5
+kilgore_jtl_eco,power_mw,178.196
+kilgore_jtl_eco,setup_slack_ns,1.20543
+kilgore_jtl_eco,synth_cells,67149
+kilgore_jtl_eco,timed_endpoints,32138
+kilgore_jtl_eco,wire_length_um,7.41721e+06
