@@ -14,3 +14,6 @@ SIMULATE_NETLIST = timeout $(SIM_TIME_LIMIT_S) $(SIM_TOOL) sim --threads $(SIM_T
 # The bench on the RTL: the same simulator in four states, with the kit's models for the clock gate cells.
 SIMULATE_RTL = timeout $(SIM_TIME_LIMIT_S) $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   --seed $(SIM_SEED) -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#0.1 $(SIM_CELL_MODELS)
+
+# A run's waveforms, for the layout's pricing of power
+SIM_VCD_OPTION = -vcd

@@ -18,7 +18,8 @@ LAYOUT_THREADS ?= 8
 LAYOUT_SEED ?=
 LAYOUT_RESULTS = $(FLOW_WORK)/results/sky130hd/$(DESIGN)/base
 LAYOUT = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
-  $(if $(LAYOUT_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(LAYOUT_SEED)") SYNTH_NETLIST_FILES=$(NETLIST) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+  $(if $(LAYOUT_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(LAYOUT_SEED)") SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+  $(if $(POWER_TEST_VCD),POWER_TEST_TCL=tools/power_test.tcl POWER_AREA_PER_POWER=$(POWER_AREA_PER_POWER)) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # Tree options of laypnr's own: no tree is delayed for hold, since the trunk balances the regions by measured
