@@ -13,6 +13,8 @@ DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_f
 include tools/tools.mk
 
 NETLIST = $(SYNTH_DIR)/$(DESIGN).synth.v
+# The netlist that the layout takes; release 1.2 lays out its own.
+LAYOUT_NETLIST ?= $(NETLIST)
 RESULTS = $(LAYOUT_RESULTS)
 
 .PHONY: all synth views floorplan place check clean
@@ -37,14 +39,19 @@ $(SYNTH_DIR)/units.rpt: $(NETLIST)
 # FLOORPLAN
 # Every stage saves its database and a DEF. A new netlist or new constraints clear the layout, because the
 # flow takes the synthesis results as given; after a change to the flow's own scripts, run clean or stage-%.
-$(FLOW_WORK)/floorplan.mk: flow/floorplan.py $(NETLIST) $(SRAM_VIEWS)/.done
-	python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(CELL_LIBERTY) \
-	  --macro-lef $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef --out $(FLOW_WORK)
-$(RESULTS)/1_2_yosys.v: $(NETLIST) $(wildcard constraints/*.sdc)
+# FLOORPLAN_CORE gives the core's width and height in um, in place of the utilization target's.
+FLOORPLAN_CORE ?=
+$(FLOW_WORK)/floorplan.mk: flow/floorplan.py $(LAYOUT_NETLIST) $(SRAM_VIEWS)/.done
+	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) --liberty $(CELL_LIBERTY) \
+	  --macro-lef $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef --out $(FLOW_WORK) \
+	  $(if $(FLOORPLAN_CORE),--core $(FLOORPLAN_CORE))
+# FLOW_SDC names the constraints that the layout flow reads.
+FLOW_SDC ?= constraints/$(DESIGN)_flow.sdc
+$(RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc)
 	rm -rf $(RESULTS)
 	mkdir -p $(RESULTS)
-	cp $(NETLIST) $@
-	cp constraints/$(DESIGN)_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_NETLIST) $@
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 floorplan: $(FLOW_WORK)/floorplan.mk $(RESULTS)/1_2_yosys.v
 	$(LAYOUT) floorplan
 
@@ -62,7 +69,7 @@ stage-%:
 CHECK_DEF ?= $(RESULTS)/3_place.def
 CHECK_STAGE ?= detailed
 check:
-	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) SYNTH_NETLIST=$(NETLIST) FLOORPLAN_PLAN=$(FLOW_WORK)/floorplan.tcl FLOW_CONFIG=flow/config.mk \
+	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) SYNTH_NETLIST=$(LAYOUT_NETLIST) FLOORPLAN_PLAN=$(FLOW_WORK)/floorplan.tcl FLOW_CONFIG=flow/config.mk \
 	  TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	  SRAM_LEF=$(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl
@@ -280,7 +287,12 @@ model-test:
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/bench
 
-ci: model-test bench-check bench-sim ci-flow equiv ci-early ci-check eco-bench-check
+# The mutants of release 1.0 take most of the time, so they run beside the rest, two jobs at a time.
+.PHONY: ci-mutants ci-rest
+ci: model-test
+	$(MAKE) --no-print-directory -j 2 -O ci-mutants ci-rest
+ci-mutants: bench-check
+ci-rest: bench-sim ci-flow equiv ci-early ci-check eco-bench-check lp-bench-check lp-compare
 
 # FINAL NETLIST AGAINST THE CI STAGE
 # With scan_en and test_mode free, so that the proof takes in the scan paths and every copy of a regional clock
@@ -298,13 +310,14 @@ equiv-final: $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_GOLDEN) $(SRAM_VIEWS)/.done
 # its final netlist against the CI stage and the simulations on its routed netlist. Every step runs even
 # after a failure, and the target fails if any step did. SIGNOFF_FLAGS=--record writes the run's figures
 # to runs/signoff.csv.
-# Release 1.0 and the ECO of release 1.1 are signed off one after the other, or side by side with
-# SIGNOFF_JOBS=2, each then with fewer SIGNOFF_THREADS so that both fit in memory.
+# Release 1.0, the ECO of release 1.1 and the low-power revision of release 1.2 are signed off one after
+# the other. SIGNOFF_JOBS=2 runs two side by side, each then with fewer SIGNOFF_THREADS, but two sign-offs
+# at six threads each ran out of memory on 48 GB (run R24).
 .PHONY: signoff signoff-base
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
 signoff: final
-	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-base signoff-eco
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-base signoff-eco signoff-lp
 
 signoff-base: final
 	status=0; \
@@ -314,7 +327,7 @@ signoff-base: final
 	$(MAKE) scan-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) reset-sim NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(MAKE) check || status=1; \
+	$(MAKE) check CHECK_DEF=$(RESULTS)/6_final.def || status=1; \
 	$(MAKE) latency-check || status=1; \
 	exit $$status
 
@@ -599,3 +612,154 @@ eco-bench-check: eco-rtl eco-bench
 eco-bench-sim: eco-rtl eco-bench
 	$(MAKE) --no-print-directory bench-sim BENCH_RUNS="$(ECO_SIM_RUNS)" BENCH_RTL="$(ECO_RTL_FILES)" \
 	  BENCH_TB=$(ECO_DIR)/tb/$(DESIGN)_tb.sv SIM_DIR=$(ECO_SIM_DIR)
+
+# RELEASE 1.2: THE LOW-POWER REVISION
+# Release 1.1's RTL with the power patch, in a copy under build/lp, and a new layout of its netlist in a
+# flow folder of its own, on release 1.0's core, so that the outline and the pins stay where they were.
+# Placement and repair price the power of the bench's workload, whose port waveforms come from a run of
+# release 1.1's RTL.
+.PHONY: lp-rtl lp-synth lp-layout lp-place lp-vcd
+LP_DIR = $(BUILD)/lp
+LP_RTL_PATCH = lp/low_power_rtl.patch
+LP_RTL_FILES := $(addprefix $(LP_DIR)/,$(RTL_FILES))
+LP_SYNTH_DIR = $(LP_DIR)/synth
+LP_NETLIST = $(LP_SYNTH_DIR)/$(DESIGN).synth.v
+
+lp-rtl: $(LP_DIR)/rtl/.done
+$(LP_DIR)/rtl/.done: $(ECO_DIR)/rtl/.done $(LP_RTL_PATCH)
+	rm -rf $(LP_DIR)/rtl
+	mkdir -p $(LP_DIR)/rtl
+	cp $(ECO_RTL_FILES) $(LP_DIR)/rtl/
+	patch -p1 -d $(LP_DIR) --no-backup-if-mismatch < $(LP_RTL_PATCH)
+	touch $@
+
+lp-synth: $(LP_NETLIST)
+$(LP_NETLIST): private SYNTH_DIR = $(LP_SYNTH_DIR)
+$(LP_NETLIST): private RTL_FILES = $(LP_RTL_FILES)
+$(LP_NETLIST): $(LP_DIR)/rtl/.done tools/synth.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_common.sdc \
+  $(SRAM_VIEWS)/.done
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(SYNTH_NOTES) $(SYNTH_DIR)/synth.log || true
+
+LP_FLOW_WORK = $(BUILD)/flow-lp
+LP_RESULTS = $(LP_FLOW_WORK)/results/sky130hd/$(DESIGN)/base
+LP_CORE = 2988.62 1493.28
+POWER_TEST_VCD_FILE = $(BUILD)/sim/workload/workload.vcd
+POWER_AREA_PER_POWER ?= 3
+LP = $(MAKE) --no-print-directory FLOW_WORK=$(LP_FLOW_WORK) SRAM_VIEWS=$(SRAM_VIEWS) LAYOUT_NETLIST=$(LP_NETLIST) \
+  FLOORPLAN_CORE="$(LP_CORE)" POWER_TEST_VCD=$(POWER_TEST_VCD_FILE) POWER_AREA_PER_POWER=$(POWER_AREA_PER_POWER) \
+  READ_AT_SRAM=1 SCAN_ENABLE_KEEP=1 FLOW_SDC=constraints/$(DESIGN)_flow_lp.sdc SDC_FILE=constraints/$(DESIGN)_flow_lp.sdc
+
+lp-vcd: $(POWER_TEST_VCD_FILE)
+$(POWER_TEST_VCD_FILE): $(ECO_DIR)/rtl/.done $(ECO_DIR)/tb/.done $(SIM_SRAM_MODEL)
+	mkdir -p $(@D)
+	$(SIMULATE_RTL) $(SIM_SRAM_MODEL) $(ECO_RTL_FILES) $(ECO_DIR)/tb/$(DESIGN)_tb.sv --top $(DESIGN)_tb +test=workload \
+	  $(SIM_VCD_OPTION) $@.tmp > $(@D)/workload.log 2>&1; $(call sim_verdict,$(@D)/workload.log,^BENCH,BENCH)
+	mv $@.tmp $@
+
+lp-place: $(LP_NETLIST) $(POWER_TEST_VCD_FILE)
+	$(LP) place
+
+lp-layout: $(LP_RESULTS)/6_final.def
+$(LP_RESULTS)/6_final.def: $(LP_NETLIST) $(POWER_TEST_VCD_FILE) FORCE
+	$(LP) final
+
+# RELEASE 1.2 SIGN-OFF
+# The same steps as for release 1.0 on the revision's layout: its handoff views, the sign-off run of its own
+# configuration, the proof of its final netlist against the netlist of its own CI stage with the test inputs
+# free, the scan shift through its chains, the four-state reset, the clock report on its extractions, the
+# floorplan and scan check on its final layout, and the latency in every run of release 1.1's bench.
+.PHONY: signoff-lp handoff-lp handoff-selftest-lp
+LP_SIGNOFF_CONFIG = signoff/$(DESIGN)_lp.toml
+LP_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_lp
+LP_HANDOFF_RUN ?= unrecorded
+LP_SIM_DIR = $(BUILD)/sim-lp
+LP_CI_DIR = $(BUILD)/ci-lp
+LP_VIEWS = RESULTS=$(LP_RESULTS) HANDOFF_DIR=$(BUILD)/handoff-lp HANDOFF_WORK=$(BUILD)/handoff-lp-work \
+  SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG) HANDOFF_RUN="$(LP_HANDOFF_RUN)"
+
+handoff-lp: lp-layout
+	$(MAKE) handoff $(LP_VIEWS)
+handoff-selftest-lp: lp-layout
+	$(MAKE) handoff-selftest $(LP_VIEWS)
+
+signoff-lp: lp-layout eco-bench
+	status=0; \
+	$(MAKE) handoff $(LP_VIEWS) || status=1; \
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF_DIR) || status=1; \
+	$(LP) $(LP_CI_DIR)/$(DESIGN).gp.v CI_DIR=$(LP_CI_DIR) || status=1; \
+	$(MAKE) equiv-final EQUIV_FINAL_NETLIST=$(LP_RESULTS)/6_final.v EQUIV_FINAL_GOLDEN=$(LP_CI_DIR)/$(DESIGN).gp.v \
+	  EQUIV_FINAL_DIR=$(BUILD)/equiv_final_lp || status=1; \
+	$(MAKE) scan-sim NETLIST=$(LP_RESULTS)/6_final.v SCAN_CHAINS=$(LP_RESULTS)/scan_chains.txt SIM_DIR=$(LP_SIM_DIR) \
+	  || status=1; \
+	$(MAKE) reset-sim NETLIST=$(LP_RESULTS)/6_final.v SIM_DIR=$(LP_SIM_DIR) || status=1; \
+	$(MAKE) clock-report CLOCK_DEF=$(LP_RESULTS)/6_final.def CLOCK_DIR=$(LP_FLOW_WORK)/clock \
+	  CLOCK_REPORT=$(LP_FLOW_WORK)/clock_report.txt CLOCK_SPEF_SLOW=$(LP_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
+	  CLOCK_SPEF_FAST=$(LP_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef || status=1; \
+	$(LP) check CHECK_DEF=$(LP_RESULTS)/6_final.def || status=1; \
+	$(MAKE) latency-check LATENCY_NETLIST=$(LP_RESULTS)/6_final.v LATENCY_BENCH=$(ECO_DIR)/tb/$(DESIGN)_tb.sv \
+	  LATENCY_RUNS="$(ECO_BENCH_RUNS)" SIM_DIR=$(LP_SIM_DIR) || status=1; \
+	exit $$status
+
+# RELEASE 1.2 IN CI
+# The revision's lock, design and bench checks on its patched RTL with release 1.1's bench, and the
+# lane-loss runs in the four-state simulator. Its mutants and coverage run in make signoff.
+.PHONY: lp-bench-check lp-bench-sim
+LP_SIM_RUNS ?= $(ECO_BENCH_RUNS)
+lp-bench-check: lp-rtl eco-bench
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/lp-bench
+	$(MAKE) --no-print-directory lp-bench-sim LP_SIM_RUNS="$(ECO_EXTRA_RUNS)"
+lp-bench-sim: lp-rtl eco-bench
+	$(MAKE) --no-print-directory bench-sim BENCH_RUNS="$(LP_SIM_RUNS)" BENCH_RTL="$(LP_RTL_FILES)" \
+	  BENCH_TB=$(ECO_DIR)/tb/$(DESIGN)_tb.sv SIM_DIR=$(LP_SIM_DIR)
+
+# RELEASE 1.2 AGAINST RELEASE 1.1
+# A top of the design's name holds release 1.2's RTL and a copy of release 1.1's with every module renamed,
+# both on the same inputs, and reports each cycle in which one of their outputs differs, whether the bench
+# checks that output then or not. Every run of release 1.1's bench runs on it twice: built by Verilator with
+# the options of the sign-off's bench check, and in the four-state simulator. A run passes only with the
+# bench's own verdict, the comparison's and a clean exit. COMPARE_RTL names other release 1.2 files,
+# COMPARE_RUNS fewer runs and COMPARE_DIR another folder.
+.PHONY: lp-compare
+COMPARE_DIR ?= $(BUILD)/lp-compare
+COMPARE_RTL ?= $(LP_RTL_FILES)
+COMPARE_RUNS ?= $(ECO_BENCH_RUNS)
+COMPARE_JOBS ?= 4
+COMPARE_TB = $(ECO_DIR)/tb/$(DESIGN)_tb.sv
+COMPARE_FILES = $$(cat $(COMPARE_DIR)/rtl/files.txt)
+COMPARE_BUILD = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench \
+  --top-module $(DESIGN)_tb -o bench --x-initial unique --x-assign unique --output-groups $(COMPARE_JOBS) \
+  --output-split-cfuncs 1000
+# Verilator stops at the first $error by default, so the limit is raised and each run counts every mismatch.
+COMPARE_RUN = prlimit --fsize=50000000 --core=0 --stack=1000000000 $(COMPARE_DIR)/two_state/obj/bench \
+  +verilator+seed+1 +verilator+error+limit+1000000 +period_ns=12.5
+
+define compare_verdict
+if [ "$$(tail -1 $(1))" = "exit 0" ] && grep -q '^BENCH PASS' $(1) && grep -q '^COMPARE PASS' $(1); then \
+  echo "$(2) $(3): BENCH PASS, $$(grep -m1 '^COMPARE PASS' $(1))"; \
+else \
+  status=1; grep -m5 -E '^COMPARE|^BENCH' $(1); grep -v -i warning $(1) | tail -5; echo "$(2) $(3): FAIL"; \
+fi;
+endef
+
+lp-compare: $(LP_DIR)/rtl/.done $(ECO_DIR)/rtl/.done $(ECO_DIR)/tb/.done $(SIM_SRAM_MODEL)
+	rm -rf $(COMPARE_DIR)/rtl $(COMPARE_DIR)/two_state $(COMPARE_DIR)/four_state
+	mkdir -p $(COMPARE_DIR)/two_state $(COMPARE_DIR)/four_state
+	python3 scripts/compare_top.py --real $(COMPARE_RTL) --reference $(ECO_RTL_FILES) --out $(COMPARE_DIR)/rtl \
+	  --cell-model $(COMPARE_DIR)/rtl/cell_models.sv
+	$(COMPARE_BUILD) --Mdir $(abspath $(COMPARE_DIR))/two_state/obj $(SIM_SRAM_MODEL) $(COMPARE_DIR)/rtl/cell_models.sv \
+	  $(COMPARE_FILES) $(COMPARE_TB) > $(COMPARE_DIR)/two_state/build.log 2>&1 \
+	  || { tail -20 $(COMPARE_DIR)/two_state/build.log; exit 1; }
+	$(MAKE) -s -C $(COMPARE_DIR)/two_state/obj -f Vbench.mk -j $(COMPARE_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  > $(COMPARE_DIR)/two_state/compile.log 2>&1 || { tail -20 $(COMPARE_DIR)/two_state/compile.log; exit 1; }
+	@echo $(COMPARE_RUNS) | tr ' ' '\n' | xargs -P $(COMPARE_JOBS) -I RUN sh -c \
+	  '$(COMPARE_RUN) +test=RUN > $(COMPARE_DIR)/two_state/RUN.log 2>&1; echo "exit $$?" >> $(COMPARE_DIR)/two_state/RUN.log'
+	@status=0; \
+	for run in $(COMPARE_RUNS); do $(call compare_verdict,$(COMPARE_DIR)/two_state/$$run.log,two-state,$$run) done; \
+	for run in $(COMPARE_RUNS); do \
+	  $(SIMULATE_RTL) $(SIM_SRAM_MODEL) $(COMPARE_FILES) $(COMPARE_TB) --top $(DESIGN)_tb +test=$$run \
+	    > $(COMPARE_DIR)/four_state/$$run.log 2>&1; echo "exit $$?" >> $(COMPARE_DIR)/four_state/$$run.log; \
+	  $(call compare_verdict,$(COMPARE_DIR)/four_state/$$run.log,four-state,$$run) \
+	done; exit $$status

@@ -40,6 +40,8 @@ export POST_PDN_TCL = flow/hooks/pdn.tcl
 # The regions of the read path are about a quarter full. A density just above that spreads the crossbars
 # over the whole of their regions, which their routes need; at 0.55 they packed into the middle of each.
 export PLACE_DENSITY = 0.32
+export PRE_GLOBAL_PLACE_TCL = flow/hooks/pre_global_place.tcl
+export PRE_RESIZE_TCL = flow/hooks/pre_resize.tcl
 export POST_GLOBAL_PLACE_TCL = flow/hooks/global_place.tcl
 export POST_RESIZE_TCL = flow/hooks/resize.tcl
 export POST_DETAIL_PLACE_TCL = flow/hooks/detail_place.tcl

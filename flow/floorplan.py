@@ -97,6 +97,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--macro-lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a given core in um, in place of the one that the utilization target sizes")
     args = parser.parse_args()
 
     # AREA
@@ -117,6 +119,11 @@ def main():
     # The outline follows the target alone, to the nearest row and site, and the field must fit in it.
     height = snap_nearest(math.sqrt(core_area / ASPECT), ROW_H)
     width = snap_nearest(math.sqrt(core_area * ASPECT), SITE_W)
+    if args.core:
+        # A revision that takes an earlier release's place keeps its core, and so its outline and pins.
+        width, height = args.core
+        if abs(snap_nearest(width, SITE_W) - width) > 1e-6 or abs(snap_nearest(height, ROW_H) - height) > 1e-6:
+            raise SystemExit(f"core {width} x {height} um is not on the site and row grid")
     field_w = COLUMNS * macro_w + (COLUMNS - 1) * COLUMN_GAP
     if width < field_w + 2 * END_MIN:
         raise SystemExit(f"core width {width:.2f} um leaves less than {END_MIN} um beside the SRAM field")

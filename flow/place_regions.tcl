@@ -13,6 +13,9 @@ proc ::placement_group {name} {
   if {[regexp {u_frame_path\.u_column_(\d+)\.} $name -> column]} {
     return column_$column
   }
+  if {[info exists ::env(READ_AT_SRAM)] && [regexp {gen_lane\\?\[(\d+)\\?\]\.u_lane_buffer\.read_data} $name -> lane]} {
+    return lane_$lane
+  }
   if {[regexp {u_lane_buffer\.(staged|read)_data\\?\[(\d+)\\?\]} $name -> kind bit]} {
     return column_[expr {$bit % 4}]
   }
@@ -36,8 +39,12 @@ foreach inst [$block getInsts] {
 }
 
 # FORWARD TRACE TO THE NEXT REGISTERS
+# A lane's read registers feed the crossbar gates of every column, so their strip takes no gates.
 set reached {}
 dict for {group queue} $seeds {
+  if {[string match lane_* $group]} {
+    continue
+  }
   while {[llength $queue]} {
     set next {}
     foreach inst $queue {
@@ -73,6 +80,34 @@ foreach group {select control} {
 }
 foreach column [dict get $::floorplan columns] {
   dict set boxes column_[dict get $column column] [dict get $column boxes]
+}
+
+# With READ_AT_SRAM, each lane's read register stands in a strip along its SRAM's read edge, so that the
+# long wire to the bit columns starts behind the register, whose output changes half as often as the
+# SRAM's read data.
+set read_strip 40.0
+if {[info exists ::env(READ_AT_SRAM)]} {
+  set halo [dict get $::floorplan macro halo]
+  set width [dict get $::floorplan macro width]
+  foreach slot [dict get $::floorplan slots] {
+    set x0 [dict get $slot x]
+    set x1 [expr {$x0 + $width}]
+    set y1 [expr {[dict get $slot y] - $halo}]
+    set y0 [expr {$y1 - $read_strip}]
+    # The strip stops short of a pass-through stage region in the mid channel.
+    foreach stage [dict get $::floorplan stages] {
+      lassign [dict get $stage box] stage_x0 stage_y0 stage_x1 stage_y1
+      if {$stage_y1 <= $y0 || $stage_y0 >= $y1 || $stage_x1 <= $x0 || $stage_x0 >= $x1} {
+        continue
+      }
+      if {$stage_x0 + $stage_x1 > $x0 + $x1} {
+        set x1 [expr {$stage_x0 - $halo}]
+      } else {
+        set x0 [expr {$stage_x1 + $halo}]
+      }
+    }
+    dict set boxes lane_[dict get $slot lane] [list [list $x0 $y0 $x1 $y1]]
+  }
 }
 set members {}
 dict for {group queue} $seeds {

@@ -13,6 +13,10 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+if {[info exists ::env(SCAN_ENABLE_KEEP)]} {
+  set scan_enable_keep 0
+  source flow/scan_enable_keep.tcl
+}
 
 estimate_parasitics -placement
 write_stage_def 4_1_cts

@@ -11,3 +11,8 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Tie cells keep a free site on both sides, as in the clock tree step.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# WORKLOAD POWER
+if {[info exists ::env(POWER_TEST_TCL)]} {
+  source $::env(POWER_TEST_TCL)
+}
