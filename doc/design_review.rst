@@ -301,3 +301,110 @@ reviewer's were simulated on the patched RTL.
      - minor
      - Text only: such a snapshot is lost with the reset.
      - model test of ``drst_n``; bench run ``lost_resets``
+
+Release 1.2 review
+------------------
+
+The low-power patch (staging depths in use, :doc:`specification`, "Staging depths in use") was reviewed
+before its layout by a reviewer with no part in it, against the requirement that every port behaves
+exactly as in release 1.1: the specification, :doc:`interface`, release 1.1's RTL and the patch. Each
+case was worked through on the RTL, and the patched RTL ran beside release 1.1's in one top that compares
+every output in every cycle (``make lp-compare``), for all fifteen runs of release 1.1's bench, built as
+in the sign-off's bench check and in the four-state simulator. A copy with ``depth_use`` held at 0 fails
+8 runs of the bench in each simulator, and the comparison reports mismatches in those 8 and in
+``registers``, which the bench passes (464 mismatches in outputs that it does not check).
+
+In the table, frame word *x* is the one whose read index is presented in cycle *x*, and *s* is the cycle
+in which index -3 is presented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP1
+     - Alignment. Frame word *x* is assembled in cycle *x* + 3 from the read register and from staged
+       words loaded at the stage edges that end cycles *x*, *x* + 1 and *x* + 2. Its selects and
+       ``present_b`` are both in stage B (cycle *x* + 2), and ``depth_use`` follows one south edge after
+       ``depth_seen``. Learning clears at the end of *s* + 1, so ``depth_use`` is all ones from *s* + 3
+       to *s* + 2W + 5, and the learnt set first gates the edge that ends *s* + 2W + 6. The previous
+       schedule's set is still out in *s* + 1 and *s* + 2, where the lane forces every load.
+     - holds
+     - None needed.
+     - comparison, all runs
+   * - LP2
+     - Margin at the schedule start. As reviewed, the lane forced its loads for negative indexes only,
+       so edge *s* + 3 was the first that the new ``depth_use`` (all ones) had to cover, with no margin.
+       One more register on ``depth_use`` would leave that edge to the old set: after a change from a
+       mode that takes no staged word of a lane to one whose frame word 0 takes depth 3 of it, row 0 of
+       the first new multiframe would take a stale word. A copy with that register passed all runs.
+     - minor
+     - The lane now forces every load up to index 2, three cycles beyond *s* + 3.
+     - worked through; comparison, all runs, on the fixed patch
+   * - LP3
+     - Repetition of the selects. The selects of frame word *z* depend only on 4Lz and the position, so
+       they repeat every F / gcd(4, F) frame words, which divides W whenever K x F is a multiple of 4,
+       for every lane map, advance and tail packing. The wrap from W - 1 to 0 steps on without a
+       reload, and the empty multiframe's index 0 is an ordinary frame word.
+     - holds for every legal mode
+     - None needed.
+     - comparison, runs ``modes`` (14 modes, L of 1 to 8, tail packing, a lane map, advance 3),
+       ``change_gap``, ``change_nogap``
+   * - LP4
+     - Sets outside the legal set. With K x F not a multiple of 4 the selects can repeat over more frame
+       words than the two multiframes learnt: L = 8, F = 9, K = 2 with advance 1 on every lane takes a
+       depth in its ninth frame word that the first eight do not, so release 1.2 can hold a word that
+       release 1.1 loads. Sets with more than one lane and F of 32 or more were not examined.
+     - minor
+     - None in the RTL. The interface leaves the rows of such a set undefined and now says that the
+       releases can give different rows for it.
+     - enumeration of the frame order only; not simulated
+   * - LP5
+     - Set changes without index -3. At B the active and pending registers swap in the same edge as
+       ``read_select`` toggles, so the set read does not change. A commit is refused while SCHEDULED. A
+       set with ENABLE at 0 starts no run, and its lanes are not read. A capture that restarts the
+       schedule stops the run, and the new run starts at index -3.
+     - holds
+     - None needed.
+     - comparison, runs ``change_gap``, ``change_nogap``, ``schedule``, ``sysref``, ``restart`` and
+       ``lost_change``
+   * - LP6
+     - Resets and start states. The select generator has no reset. ``drst_n`` clears the run, so every
+       lane loads until the next schedule, whose index -3 clears the learning. An unknown or all-ones
+       start of the learning registers gives every depth in use until then.
+     - holds
+     - None needed.
+     - comparison, runs ``resets`` and ``lost_resets``, from zeros and from X; the gate-level runs from
+       random and all-ones starts in the sign-off
+   * - LP7
+     - Lanes and the lane map. ``depth_seen`` is indexed by the physical lane of the select, as lane
+       buffer *p* is. A lane that leaves the set is not read and loads every depth. A lane that joins
+       loads every depth until the learning ends.
+     - holds
+     - None needed.
+     - comparison, runs ``modes``, ``lanes``, ``relink``, ``lost_lanes``
+   * - LP8
+     - Clocks. ``depth_use`` is loaded on ``clk_south[2]`` and used on each lane's staging clock. The
+       south enable is 1 in every cycle in which a lane is read at index 3 or above, so the value is
+       current whenever it gates a load.
+     - holds
+     - None needed.
+     - comparison, all runs
+   * - LP9
+     - Positions from 4L to 31 take no part in learning. They never reach a row, and their validity
+       comes from ``stage_valid``, which the patch does not gate.
+     - holds
+     - None needed.
+     - comparison, runs with fewer than eight lanes
+   * - LP10
+     - Scan. In shift the scan path bypasses the new load enables. With ``test_mode`` at 1 and
+       ``scan_en`` at 0 the staging words load as ``depth_load`` says, where release 1.1's load on every
+       edge, so a capture differs from one of release 1.1's netlist.
+     - minor
+     - None in the RTL. Test patterns must come from release 1.2's netlist, which :doc:`integration`
+       says.
+     - scan shift of release 1.2's routed netlist in ``make signoff``; capture is not simulated

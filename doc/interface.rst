@@ -438,7 +438,8 @@ The mode registers hold the values to be committed, and are not checked by the h
 the advances and N are derived from L, M, S, N', F and K as the specification says, and the reference
 model computes them. M and S reach the hardware only through F, N and LEAD. A mode outside the legal
 set, or one that the candidate lists do not cover, gives undefined rows (a missing candidate also sets
-UNPACK_MISS).
+UNPACK_MISS). Such rows can differ between releases 1.1 and 1.2, since release 1.2 learns from the
+selects which staged words a mode takes (design review LP4).
 
 Status crossing
   STATUS (but DCLK_RESET), LANE_STATUS, SYSREF_STATUS, ACTIVE_* and the events behind ERROR reach the

@@ -207,6 +207,23 @@ The select generator follows the octet positions from one frame word to the next
 in lane-frame units, with the quotients and remainders of 4L by F and by L prepared when the mode is
 loaded, so no division is in the per-cycle path. Octets from 4L to 31 are unused.
 
+Staging depths in use
+~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 a staged word that no select of the mode takes holds its value, so that its wires to the
+crossbars stay still. In the workload's mode (L = 8, F = 2, advance 0) every octet comes from depth 0,
+and the three staged words of each lane, 768 bits that fan out to 32 octet positions each, drew 19 mW
+of the 178 mW of release 1.1 (run R27).
+
+The selects of a schedule repeat every F / gcd(4, F) frame words, which divides W in every legal mode.
+After index -3 of a schedule the select generator marks every depth of every lane in use, and over the
+next two whole multiframes it records which (physical lane, depth) pairs the selects of positions below
+4L take. From then on lane *p* loads its staged word at depth *d* only if the selects took depth *d* or
+deeper of that lane. A lane loads every depth while it is not read and up to index 2 of a schedule,
+which covers the cycles in which the previous schedule's learning is still in force. The valid bits
+shift on every cycle as before. Every port behaves as in release 1.1; the reviewed cases are in
+:doc:`design_review`, "Release 1.2 review".
+
 Bit columns
 ~~~~~~~~~~~
 

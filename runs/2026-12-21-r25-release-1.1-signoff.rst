@@ -128,3 +128,25 @@ Release 1.1, on the ECO's layout:
   gap gate.
 
 ``signoff run signoff/kilgore_jtl_eco.toml --release`` on this build is run R26.
+
+Scan enable depth
+-----------------
+
+The floorplan and scan check reported "6461 of 6461 SCE pins through 17 buffer levels, widest net 49
+pins" on the ECO's final DEF, against 6 levels and 34 pins for release 1.0. The two figures are not from
+like layouts: ``make signoff`` ran release 1.0's check on its placed DEF (the check's default) and the
+ECO's on its final DEF. Traced from the port in both final databases (a later look at R25's build),
+release 1.0's own final tree is already 17 levels deep, and the ECO's tree is the same 418 cells on the
+same nets. The check on release 1.0's final DEF reads "6421 of 6421 SCE pins through 17 buffer levels,
+widest net 43 pins" and passes.
+
+The depth comes from timing repair after the clock tree in release 1.0's flow. The flow's constraints
+leave ``scan_en`` free under a one-period ``set_max_delay``, and that repair removed 177 of the 293
+buffers of the stitched tree and inserted 299 cells (292 inverters) on it. The deepest path starts at
+``rebuffer17416`` (inv_12, beside the port), passes 16 repair cells across the die and back, and ends at
+the leaf buffers ``scan_en_buffer_0_68`` and ``scan_en_buffer_0_246``. The ECO added no cell to the tree.
+Its 40 new flops took their siblings' SCE nets, 16 of them (``u_apb_regs.error`` and ``irq_enable``) on
+``net17468``, which went from 33 to 49 pins, the widest net of the ECO.
+
+From release 1.2 on, ``make signoff`` runs the check on every release's final DEF, and release 1.2 keeps
+its stitched tree through the later repairs (``flow/scan_enable_keep.tcl``).
