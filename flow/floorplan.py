@@ -258,6 +258,7 @@ def main():
         "control": control,
         "sample_span": SAMPLE_SPAN,
         "utilization_target": UTILIZATION,
+        **({"core_given": [width, height]} if args.core else {}),
         "cell_area": round(cell_area, 1),
         "macro_area": round(macro_area, 1),
         "utilization": round((cell_area + macro_area) / core_box, 4),

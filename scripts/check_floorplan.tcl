@@ -67,9 +67,17 @@ set site [[lindex [$block getRows] 0] getSite]
 set target [dict get $::floorplan utilization_target]
 set utilization [expr {$netlist_area / ($core_w * $core_h)}]
 set snapping [expr {$target * ([um [$site getHeight]] / $core_h + [um [$site getWidth]] / $core_w)}]
-verdict utilization [expr {abs($utilization - $target) <= $snapping}] \
-  [format "%.2f%% of the core in the synthesized netlist's %d cells and SRAMs (target %.0f%%, %.2f points of snapping allowed)" \
-    [expr {100 * $utilization}] $netlist_cells [expr {100 * $target}] [expr {100 * $snapping}]]
+if {[dict exists $::floorplan core_given]} {
+  # A revision on an earlier release's core takes that core as given, whatever its netlist fills of it.
+  lassign [dict get $::floorplan core_given] given_w given_h
+  verdict utilization [expr {abs($core_w - $given_w) < 0.001 && abs($core_h - $given_h) < 0.001}] \
+    [format "%.2f%% of the given core of %.2f x %.2f um in the synthesized netlist's %d cells and SRAMs" \
+      [expr {100 * $utilization}] $given_w $given_h $netlist_cells]
+} else {
+  verdict utilization [expr {abs($utilization - $target) <= $snapping}] \
+    [format "%.2f%% of the core in the synthesized netlist's %d cells and SRAMs (target %.0f%%, %.2f points of snapping allowed)" \
+      [expr {100 * $utilization}] $netlist_cells [expr {100 * $target}] [expr {100 * $snapping}]]
+}
 verdict outline [expr {$core_w > $core_h && abs($core_w / $core_h - 2.0) <= 0.2}] \
   [format "core %.1f x %.1f um, %.2f:1" $core_w $core_h [expr {$core_w / $core_h}]]
 
