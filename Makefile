@@ -287,10 +287,16 @@ model-test:
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/bench
 
-# The mutants of release 1.0 take most of the time, so they run beside the rest, two jobs at a time.
+# The mutants of release 1.0 take most of the time, so they run beside the rest, in a make of their own,
+# since the layout flow must not run under make -j. Their log follows the rest's.
 .PHONY: ci-mutants ci-rest
 ci: model-test
-	$(MAKE) --no-print-directory -j 2 -O ci-mutants ci-rest
+	mkdir -p $(BUILD)/ci
+	$(MAKE) --no-print-directory ci-mutants > $(BUILD)/ci/mutants.log 2>&1 & mutants=$$!; \
+	$(MAKE) --no-print-directory ci-rest; rest=$$?; \
+	wait $$mutants; status=$$?; cat $(BUILD)/ci/mutants.log; \
+	echo "ci: release 1.0's bench, mutants and coverage exit $$status, the rest exit $$rest"; \
+	test $$status -eq 0 && test $$rest -eq 0
 ci-mutants: bench-check
 ci-rest: bench-sim ci-flow equiv ci-early ci-check eco-bench-check lp-bench-check lp-compare
 

@@ -330,20 +330,23 @@ in which index -3 is presented.
      - Alignment. Frame word *x* is assembled in cycle *x* + 3 from the read register and from staged
        words loaded at the stage edges that end cycles *x*, *x* + 1 and *x* + 2. Its selects and
        ``present_b`` are both in stage B (cycle *x* + 2), and ``depth_use`` follows one south edge after
-       ``depth_seen``. Learning clears at the end of *s* + 1, so ``depth_use`` is all ones from *s* + 3
-       to *s* + 2W + 5, and the learnt set first gates the edge that ends *s* + 2W + 6. The previous
-       schedule's set is still out in *s* + 1 and *s* + 2, where the lane forces every load.
+       ``depth_seen``. With learning cleared in cycle *s* (the fixed patch of LP2), ``depth_use`` is all
+       ones from *s* + 2 until two whole multiframes have passed. The previous schedule's set is still
+       out in *s* and *s* + 1, where the negative index forces every load.
      - holds
      - None needed.
      - comparison, all runs
    * - LP2
-     - Margin at the schedule start. As reviewed, the lane forced its loads for negative indexes only,
-       so edge *s* + 3 was the first that the new ``depth_use`` (all ones) had to cover, with no margin.
-       One more register on ``depth_use`` would leave that edge to the old set: after a change from a
-       mode that takes no staged word of a lane to one whose frame word 0 takes depth 3 of it, row 0 of
-       the first new multiframe would take a stale word. A copy with that register passed all runs.
+     - Margin at the schedule start. As reviewed, learning cleared at the end of *s* + 1, so the new
+       ``depth_use`` (all ones) first reached edge *s* + 3, the first edge that the negative index no
+       longer covers: no margin. One more register on ``depth_use`` would leave that edge to the old
+       set, and after a change from a mode that takes no staged word of a lane to one whose frame word 0
+       takes depth 3 of it, row 0 of the first new multiframe would take a stale word. A copy with that
+       register passed all runs.
      - minor
-     - The lane now forces every load up to index 2, three cycles beyond *s* + 3.
+     - Learning now clears in the cycle of index -3 itself, so ``depth_use`` is all ones from *s* + 2,
+       a cycle before the lanes stop forcing their loads. A first fix that forced the loads up to index 2
+       also forced them at the start of every multiframe and cost 2.5 mW (run R28); it was replaced.
      - worked through; comparison, all runs, on the fixed patch
    * - LP3
      - Repetition of the selects. The selects of frame word *z* depend only on 4Lz and the position, so
@@ -389,7 +392,7 @@ in which index -3 is presented.
      - comparison, runs ``modes``, ``lanes``, ``relink``, ``lost_lanes``
    * - LP8
      - Clocks. ``depth_use`` is loaded on ``clk_south[2]`` and used on each lane's staging clock. The
-       south enable is 1 in every cycle in which a lane is read at index 3 or above, so the value is
+       south enable is 1 in every cycle in which a lane is read at index 0 or above, so the value is
        current whenever it gates a load.
      - holds
      - None needed.

@@ -219,8 +219,9 @@ The selects of a schedule repeat every F / gcd(4, F) frame words, which divides 
 After index -3 of a schedule the select generator marks every depth of every lane in use, and over the
 next two whole multiframes it records which (physical lane, depth) pairs the selects of positions below
 4L take. From then on lane *p* loads its staged word at depth *d* only if the selects took depth *d* or
-deeper of that lane. A lane loads every depth while it is not read and up to index 2 of a schedule,
-which covers the cycles in which the previous schedule's learning is still in force. The valid bits
+deeper of that lane. A lane loads every depth while it is not read and before index 0 of a schedule,
+which covers the cycles in which the previous schedule's learning is still in force; learning starts in
+the cycle of index -3, a cycle ahead of that. The valid bits
 shift on every cycle as before. Every port behaves as in release 1.1; the reviewed cases are in
 :doc:`design_review`, "Release 1.2 review".
 
