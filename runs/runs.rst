@@ -334,3 +334,50 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst`` and ``2026-12-21-rN-*.rst``.
      - as R25
      - release bars pass: ``SIGNOFF PASS kilgore_jtl_eco`` (32 passed, ``record`` within R25's
        figures, ``frozen`` and goals held)
+   * - R27
+     - release 1.1 (2ab43d8), R25's sign-off
+     - power breakdown by unit, net class and register (``scripts/power_breakdown.py``)
+     - as R25
+     - 0
+     - as R25
+     - as R25
+     - as R25
+     - 0.668
+     - where release 1.1's 178.2 mW go: staged words no select takes (19 mW), the read bus on the
+       SRAM side of its registers (7.2 mW), the clock (25.4 mW); levers with estimates
+   * - R28
+     - release 1.1's netlist and release 1.2's patch, seven layouts
+     - GDS, ``--only power`` and ``--only slack,electrical`` on each
+     - last layout (E2): +0.873 in the flow
+     - 0
+     - E2: +0.093 in the flow
+     - E2: 1,007 tracks at global routing, none after detailed routing
+     - 0 (router); the KLayout deck not run
+     - 0.695 (E2)
+     - 176.2 mW for a new layout of release 1.1, 169.4 with the power pricing, 155.7 with the patch and
+       the read registers at their SRAMs; test_mode freed in the flow, select decoder registered
+   * - R29
+     - release 1.2 commit f3cf2d1
+     - whole ``make signoff`` from a fresh clone with ``--record``; stopped by a restart of the machine
+       during release 1.2's views, build folder lost
+     - 1.0: +1.224; 1.1: +1.205
+     - 0
+     - 1.0: +0.077; 1.1: +0.077
+     - as R25
+     - 0 (KLayout deck), releases 1.0 and 1.1
+     - as R25
+     - releases 1.0 and 1.1 ``SIGNOFF PASS`` again with R25's figures and every own script; release 1.2
+       laid out (its DEF equal to R28's E2), not signed off
+   * - R30
+     - release 1.2 commit f3cf2d1
+     - whole ``make signoff`` from a fresh clone with ``--record``, empty build folder: releases 1.0,
+       1.1 and 1.2 to GDS, each signed off with its own scripts (4 h 30 min)
+     - 1.0: +1.224; 1.1: +1.205; 1.2: +0.873
+     - 0
+     - 1.0: +0.077; 1.1: +0.077; 1.2: +0.103
+     - 1.2: 912 gcell edges at global routing, none after detailed routing
+     - 0 (KLayout deck) for 1.0 and 1.1; 14 markers of ct.1_b for 1.2
+     - 1.2: 0.695
+     - releases 1.0 and 1.1 ``SIGNOFF PASS`` (30 and 31 passed); release 1.2 ``SIGNOFF FAIL`` on DRC
+       alone (30 passed; 155.74 mW, frozen kept), every own script of all three passes; the router's
+       contact beside an unlisted one at ``sdfstp_1``'s ``SET_B`` pin
