@@ -589,6 +589,42 @@ views change:
 The committed LEF and models of release 1.1 are in ``views/release-1.1/``; those of release 1.0 stay
 in ``views/``.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function for less power: 160 mW at most on the sustained
+eight-lane workload at tt, against 178.2 mW. Ports, registers and their behaviour are those of release
+1.1, and so are the pins, their order and places, the outline, the supply pins and the constraints and
+port budgets, so the block drops into release 1.1's place. The placement and the clock tree are new.
+
+Inside, the staged words of a lane that no select of the mode takes hold their value ("Kilgore-JTL
+specification", section "Staging depths in use"), the read registers stand along their SRAM's read
+edge, and placement and repair weigh the workload's power. Test patterns must come from release 1.2's
+netlist: with ``test_mode`` at 1 and ``scan_en`` at 0 the staged words load as the mode's selects
+require, where release 1.1's loaded on every edge (design review LP10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.1
+   * - GDS, netlists with and without supply pins, SPEF
+     - new placement, clock tree and routing; 82,418 instances in the netlist
+   * - Abstract LEF
+     - same pins, order and outline; new antenna figures of the pins
+   * - ``func`` timing models at ss, tt and ff
+     - new arc figures at every port from the new tree and placement
+   * - SDC, chip clock definitions
+     - none
+   * - Scan chains
+     - stitched anew by location: the ``dclk`` chains 0 to 5 hold 963 or 964 flops each, the ``gclk``
+       registers follow the lockup latch in chain 1, and chains 6 (``fclk``) and 7 (``pclk``) hold 485
+       and 411; the longest load takes 964 shift cycles, and the chains hold 6,675 flops
+   * - Power and IR drop
+     - 155.7 mW on the workload at tt, against 178.2 mW; static IR drop 0.615%, against 0.696%
+
+The committed LEF and models of release 1.2 are in ``views/release-1.2/``.
+
 Sign-off and open items
 -----------------------
 
@@ -607,6 +643,18 @@ built and signed off release 1.0 again (``SIGNOFF PASS``, R21's timing, power an
 share of 88.4%; the sixteen new ``dclk`` flops are ungated, like the other event bits. The other figures
 of these notes are release 1.0's; release 1.1 keeps its pins, constraints and port budgets.
 
+Release 1.2's figures come from run R30, ``make signoff`` from a clean clone of commit f3cf2d1, which
+built and signed off releases 1.0 and 1.1 again with R25's figures. Release 1.2 is not signed off: its
+run ended ``SIGNOFF FAIL`` on DRC alone (30 checks passed), with 14 markers of rule ct.1_b at 7
+``SET_B`` pins of ``sky130_fd_sc_hd__sdfstp_1`` cells, where the router's contact merges with one that the
+cell's GDS has and its LEF leaves out. Its views are therefore not for tape-out yet. The other figures:
+155.7 mW on the workload at tt, setup +0.873 ns, hold +0.103 ns, IR drop 0.615%, LVS clean, and
+``frozen`` keeps release 1.1's ports, pins, pin order and outline. Its clock report gives 3.399 ns of ``dclk`` and
+``gclk`` insertion and 0.511 ns of skew with OCV, ``fclk`` 2.173 and 0.201 ns, and a gated share of
+88.8%. The mean insertions of "Clocks" are release 1.0's; release 1.2's tree is new, so its timing models
+carry its own latencies, and a chip that balanced its tree to release 1.1's should time the block again
+from release 1.2's models.
+
 These remain open whatever the verdict:
 
 - Capture (``scan_en`` 0, ``test_mode`` 1) is not timed as a mode of its own, and no test patterns or
@@ -617,3 +665,7 @@ These remain open whatever the verdict:
   equivalence checker ended undecided (``make mutant-proofs``). They stay listed and are not proved
   equivalent.
 - Every figure listed under "Figures that rest on the SRAM's typical view".
+- Release 1.2's test patterns must be made from its own netlist (design review LP10), and for a set
+  outside the legal set its rows can differ from release 1.1's (LP4).
+- Release 1.2's DRC markers (rule ct.1_b at 7 ``SET_B`` pins, run R30); the layout must be routed again
+  with that contact known to the router before its views can be used.

@@ -7,7 +7,7 @@ sample slots of 16 bits onto a gapped clock. A 160-bit pass-through bus with thr
 crosses the block on its own clock, and APB holds the mode registers. The design is one flat level,
 `kilgore_jtl`, at about 67,000 synthesized cells and eight SRAM macros, with an 80 MHz link clock.
 
-![Layout of release 1.1, with the cells of its ECO marked in red over release 1.0's placement (run R25)](runs/layout_final_r25_eco.png)
+![Layout of release 1.2, the low-power revision, with its placement regions (run R30)](runs/layout_final_r30_lp.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration are in
@@ -16,31 +16,38 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets and results
 
-Release 1.1 adds ERROR.LANE_LOST, a lane-loss event and interrupt, as an ECO on release 1.0's routed
-layout. Figures are from run R25 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-2ab43d8, which builds release 1.0 and the ECO of release 1.1 to GDS, signs off both and runs the
-project's own scripts on both), recorded in [runs/](runs/runs.rst). Figures that rest on the SRAM's
-typical-only view are marked as estimates.
+Release 1.2 is a low-power revision of release 1.1: the same function, pins and outline in a new layout,
+at 10% less power on the workload. It is not signed off yet: its sign-off fails DRC (see Status). Figures
+are from run R30 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit f3cf2d1, which builds
+releases 1.0, 1.1 and 1.2 to GDS, runs the sign-off of all three and the project's own scripts on each),
+recorded in [runs/](runs/runs.rst). Figures that rest on the
+SRAM's typical-only view are marked as estimates.
 
-| Target | Limit | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s |
-| Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all 12 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs (3 lane-loss runs added), RTL and routed netlist |
-| Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items; setup +1.224 ns, hold +0.077 ns | 45 of 45 items; setup +1.205 ns, hold +0.077 ns |
-| `dclk` and `gclk` insertion, ss, OCV, SRAM clock pins included | at most 3.5 ns | 3.272 ns (3.116 ns midway) | 3.278 ns (3.122 ns midway) |
-| `dclk` and `gclk` skew, ss, OCV less CRPR, SRAM clock pins included | at most 0.6 ns | 0.508 ns (0.249 ns midway), partly an estimate | 0.512 ns (0.253 ns midway), partly an estimate |
-| `fclk` insertion and skew, ss, OCV | at most 3.0 and 0.5 ns | 2.130 and 0.214 ns | 2.131 and 0.215 ns |
-| `dclk` registers behind a clock gate | at least 85% | 88.7% (4,921 of 5,550) | 88.4% (4,921 of 5,566) |
-| Regional gate enables met in both modes | every enable | 186 gates and copies | 186 gates and copies |
-| Outline | about 2:1, 46%, die at most 4,561,000 um2 | core 2,988.62 x 1,493.28 um, 46.03%; die 4,558,544 um2 | unchanged (frozen) |
-| Signal and grid layers | met1 to met4; grid met4 and met5 | as required | as required |
-| Static IR drop, 5 mW per SRAM, fed at the met5 pins | at most 2.5% per rail | 0.695%; estimate | 0.696%; estimate |
-| Power on the workload | recorded | 177.9 mW at tt; estimate | 178.2 mW at tt; estimate |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items | 19 of 19 items |
-| DRC and LVS | no violation | 0 markers; LVS clean | 0 markers; LVS clean |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% | 96.7% and 85% |
-| Coverage of lines and branches | at least 90% | 100% and 99.68% | 100% and 99.68% |
-| Scan shift, four-state reset | every chain; no unknown control output | 8 chains, 6,421 flops; pass | 8 chains, 6,461 flops; pass |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|---|
+| Power on the workload, tt, 5 mW per SRAM | recorded; at most 160 mW for 1.2 | 177.9 mW; estimate | 178.2 mW; estimate | 155.7 mW; estimate |
+| Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s |
+| Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all 12 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs, RTL and routed netlist |
+| Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items; setup +1.224 ns, hold +0.077 ns | 45 of 45 items; setup +1.205 ns, hold +0.077 ns | 45 of 45 items; setup +0.873 ns, hold +0.103 ns |
+| `dclk` and `gclk` insertion, ss, OCV, SRAM clock pins included | at most 3.5 ns | 3.272 ns (3.116 ns midway) | 3.278 ns (3.122 ns midway) | 3.399 ns (3.237 ns midway) |
+| `dclk` and `gclk` skew, ss, OCV less CRPR, SRAM clock pins included | at most 0.6 ns | 0.508 ns (0.249 ns midway), partly an estimate | 0.512 ns (0.253 ns midway), partly an estimate | 0.511 ns (0.240 ns midway), partly an estimate |
+| `fclk` insertion and skew, ss, OCV | at most 3.0 and 0.5 ns | 2.130 and 0.214 ns | 2.131 and 0.215 ns | 2.173 and 0.201 ns |
+| `dclk` registers behind a clock gate | at least 85% | 88.7% (4,921 of 5,550) | 88.4% (4,921 of 5,566) | 88.8% (5,135 of 5,780) |
+| Regional gate enables met in both modes | every enable | 186 gates and copies | 186 gates and copies | 157 gates and copies |
+| Outline | about 2:1, die at most 4,561,000 um2 | core 2,988.62 x 1,493.28 um, 46.03%; die 4,558,544 um2 | unchanged (frozen) | release 1.1's outline, pins and pin order (frozen); 46.58% of the core |
+| Signal and grid layers | met1 to met4; grid met4 and met5 | as required | as required | as required |
+| Static IR drop, fed at the met5 pins | at most 2.5% per rail | 0.695%; estimate | 0.696%; estimate | 0.615%; estimate |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items | 19 of 19 items | 19 of 19 items |
+| DRC and LVS | no violation | 0 markers; LVS clean | 0 markers; LVS clean | **fails: 14 markers of ct.1_b at 7 `SET_B` pins**; LVS clean |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% | 96.7% and 85% | 90% and 80% |
+| Coverage of lines and branches | at least 90% | 100% and 99.68% | 100% and 99.68% | 100% and 99.69% |
+| Scan shift, four-state reset | every chain; no unknown control output | 8 chains, 6,421 flops; pass | 8 chains, 6,461 flops; pass | 8 chains, 6,675 flops; pass |
+| Every output equal to release 1.1's, every cycle, 15 bench runs | no difference | | | 30 of 30 runs (two simulators) |
+
+Release 1.2's power by class against release 1.1's (R27 and R28, `scripts/power_breakdown.py`): the
+crossbar distribution and SRAM read bus fell from 28.0 to 10.2 mW of switching, the clock network from
+25.4 to 22.2 mW, and the instances from 138.2 to 115.7 mW; the SRAMs' clock pins (22.9 mW) and the
+allowance of 40 mW stay.
 
 ECO targets of release 1.1 (its own goals in `signoff/kilgore_jtl_eco.toml`, derived from the patch's
 166 cells in the specification's section "Release 1.1: lane-loss interrupt"):
@@ -55,86 +62,129 @@ ECO targets of release 1.1 (its own goals in `signoff/kilgore_jtl_eco.toml`, der
 
 ## Status
 
-Release 1.1 is signed off: in R25, `make signoff` from a clean checkout built release 1.0 and the ECO to
-GDS, and the sign-off gave `SIGNOFF PASS kilgore_jtl_eco` (31 checks passed, `frozen` and the ECO's goals
-among them; levels, faults and record not applicable), with every own script of the ECO passing. `signoff
-run signoff/kilgore_jtl_eco.toml --release` on the same build (run R26) gave `SIGNOFF PASS` with 32
-checks passed, the figures within their bands of R25's. Release 1.0 stays signed off: in the same run its
-sign-off gave `SIGNOFF PASS` (30 checks passed; frozen, levels, faults and record not applicable) with
-R21's figures but for the control mutants (90% against 85%, as this sign-off sets mutant 98 aside by its
-rule), and every own script passed. `signoff/pending` is empty.
+Release 1.2 is **not signed off**. In R30, `make signoff` from a clean checkout of commit f3cf2d1 built
+releases 1.0, 1.1 and 1.2 to GDS one after the other. Releases 1.0 and 1.1 gave `SIGNOFF PASS` again
+(30 and 31 checks passed) with R25's figures to the last digit, and every own script of both passed.
+Release 1.2 met its power goal (155.7 mW against at most 160 mW, from 178.2 mW) and passed 30 checks,
+`frozen` (ports, pins, pin order and outline of release 1.1) and every timing, clock, IR, LVS, mutant and
+coverage check among them, and every own script on its layout passed; but the run ended `SIGNOFF FAIL
+kilgore_jtl_lp` on DRC: 14 markers of rule ct.1_b (mcon at most 0.17 um long) at the `SET_B` pins of 7
+`sky130_fd_sc_hd__sdfstp_1` flops in the east control region. The cell's GDS has a contact at the west
+end of `SET_B` (6.64 to 6.81 um) that its LEF leaves out, and the router dropped its own contact 0.12 um
+beside it, so the two merge into one 0.295 um long. Releases 1.0 and 1.1 have no such access. The row
+stands in `signoff/pending`. The release bars of release 1.2 (`signoff run signoff/kilgore_jtl_lp.toml
+--release`) were not run, since the sign-off failed.
 
-Closed for release 1.1:
-- ERROR.LANE_LOST and its interrupt: interface, specification and reference model first, the RTL patch
-  in `eco/`, a review of the change by a reviewer with no part in it (design review ER1 to ER7), and a
-  bench patch by another author with three lane-loss runs and the new bits in every check of ERROR,
-  IRQ_ENABLE and `apb_irq`.
-- The ECO on release 1.0's routed database (`flow/eco_cones.py`, `flow/functional_eco.tcl`): 40 flops
-  and 129 cone cells added, 52 dead gates removed, no released cell moved or resized; new flops on a
-  near leaf of their siblings' clocks and in their siblings' scan chains; incremental routing, repair
-  on both extractions, antennas, fill and GDS. Records R23 (how it was built, and what failed on the
-  way), R24 and R25.
-- Its own sign-off configuration with the locked limits, a `[frozen]` table from release 1.0's final
-  DEF with the removed gates and added flops as exceptions, and the ECO's targets as goals.
-- Every own script on the ECO's layout: hand-off views and their read-back (and the read-back's
-  self-test on these views), the proof of the final netlist against the cone copy's with the test pins
-  free, scan shift, four-state reset, clock report, floorplan and scan check, and latency in all 15
-  bench runs.
+Closed for release 1.2:
+- Where release 1.1's power goes, by unit, net class and register, before any change (R27).
+- The RTL patch in `lp/` with its specification text, a review by a reviewer with no part in it (design
+  review LP1 to LP10), and `make lp-compare`, which finds no output of releases 1.2 and 1.1 that differs
+  in any cycle of the 15 bench runs.
+- The layout (R28, seven layouts): the power goal with margin (155.7 mW), setup and hold in both modes at
+  every corner, the clock targets, IR drop, electrical limits, `frozen`, mutants and coverage, LVS, the
+  scan enable tree at 9 levels, and every own script (proof of the final netlist with the test pins free,
+  scan shift, four-state reset, clock report, floorplan and scan check, latency in all 15 bench runs).
+- Views in `views/release-1.2/` from R30's layout, compared by `rebuilt` (4 of 4), and the read-back's
+  self-test on them.
+
+The figures of releases 1.0 and 1.1 and their closed items are unchanged: release 1.1 is signed off in
+R25 and R26 (`SIGNOFF PASS`, 31 and 32 checks), release 1.0 in R21 and R22.
 
 Open:
-- Run R24 did not end in one piece: with both sign-off runs side by side (`SIGNOFF_JOBS=2`) the
-  machine's 48 GB ran out and the ECO's run was killed; its rerun was cut off when the machine was shut
-  down. `SIGNOFF_JOBS=2` is therefore not safe on 48 GB with the decks of both runs open together; the
-  default runs them one after the other, as R25 did.
-- Surviving mutants: 22, 90 and 113 of release 1.0's draw in R25 (96, 98, 105 and 107 set aside by the
-  sign-off's own rule), and 22, 90, 107 and 113 of the ECO's draw (96 and 105 set aside); none of the
-  new logic's mutants survives. Proofs from reset with the equivalence checker ended undecided on 22,
-  90, 98, 107 and 113 within 240 to 552 s (also on mutant 0, which the bench catches), and no input
-  sequence was found that tells them apart, so no test was added. They stay listed, not proved
-  equivalent (`make mutant-proofs` fails).
+- Release 1.2's DRC: 14 markers of ct.1_b at 7 `SET_B` pins (above). The fix is to route again with the
+  west contact of `SET_B` known to the router, so that it either uses that contact or keeps clear of it,
+  then the whole sign-off of release 1.2 and its release bars; none of this was run.
+- The sign-off's RTL check notes in all three releases (R30) that 32 compare points, bit 4 of the select
+  generator's counters (`g_count[*].count_q[4]`), rest on 20,000 random cycles rather than a proof (of
+  20,361, 20,481 and 21,123 points in releases 1.0, 1.1 and 1.2).
+- Release 1.2's surviving mutants: 5 and 21 of the draw over all, in the select generator's learning of the depths taken
+  (`depth_seen_next`: a bit of a comparison with the lanes taken, and bit 9 of an OR), and 23
+  (`u_lmfc.south_enable` never reset, as release 1.1's 22); 90, 96, 105 and 107 of the control draw, of which
+  release 1.1's run set 96 and 105 aside by the sign-off's rule (run R30, 90% and 80% caught). The bench is locked for release 1.2, so no test was added.
+- Release 1.0's and 1.1's surviving mutants: 22, 90 and 113 of release 1.0's draw in R25 (96, 98, 105 and
+  107 set aside by the sign-off's own rule), and 22, 90, 107 and 113 of the ECO's draw (96 and 105 set
+  aside). Proofs from reset with the equivalence checker ended undecided on 22, 90, 98, 107 and 113
+  within 240 to 552 s (also on mutant 0, which the bench catches), and no input sequence was found that
+  tells them apart. They stay listed, not proved equivalent (`make mutant-proofs` fails).
 - Capture mode has no constraint mode and no test patterns, and no `[[fault]]` is planted, so the
-  sign-off's fault check is not applicable.
+  sign-off's fault check is not applicable. Release 1.2's patterns must come from its own netlist (design
+  review LP10).
 - The power, the IR drop and the slack of paths through the SRAMs rest on the SRAM's typical-only view
   and are estimates.
-- CI takes about 3.5 minutes more for the ECO's bench checks: 21 minutes for `.ci/run` on a clean
-  clone of commit 2ab43d8 with an empty HOME and 4 threads, beside a sign-off run (19 for release 1.0's
-  landing).
+- Release 1.2 learns the staged words that a mode takes over two multiframes. For a set outside the legal
+  set (K x F not a multiple of 4) it can give other rows than release 1.1, whose rows are undefined there
+  too (design review LP4).
+- `SIGNOFF_JOBS=2` is not safe on 48 GB: in run R24 two sign-off runs side by side ran out of memory.
+- Bench runs at other `dclk` periods. With the period of `design.json` changed, release 1.0's RTL and
+  bench fail some runs. The cause of each is the bench's own timing, not the design, and the bench
+  stays as it is:
+  - `resets` at 11.111 ns stops with "BENCH SETUP ERROR resets: drst_n fell 15.79 ns after the setup
+    edge of the arm". For the arm and commit cases under a long `drst_n`, the bench picks a `pclk` setup
+    edge more than 8 ns before the next `dclk` edge and drops `drst_n` 0.5 ns before the second one, which
+    falls after the next `pclk` edge only when that distance is at least 21 ns less the period. It also
+    predicts the edges from the nominal period, while the simulator runs `dclk` at 11.112 ns.
+  - `resets` at 10.0 ns ends at its watchdog. One `pclk` cycle is exactly two `dclk` cycles, so no setup
+    edge lies more than 8 ns ahead, and the bench's search for one never ends.
+  - `change_gap` at 10.0 ns fails with SCHEDULED still 1 ("register 0x008 reads 0x00000034, expected
+    0x00000024"). After a window-only change the bench waits STATUS_LAG from the read that shows the new
+    set, but SCHEDULED falls only at B + RBD - LEAD - 3, and the snapshot that carries it arrived at the
+    very `pclk` edge at which the bench read STATUS, which the status crossing allows.
+  - `lanes` at 10.0 ns fails with ERROR.UNPACK_MISS still set after clearing ("register 0x00c reads
+    0x00000002"). The bench clears ERROR as soon as its drain ends, and the last row's event met the
+    clearing write on the same `pclk` edge, where the ERROR rule keeps the bit set.
+
+## Release 1.2
+
+Release 1.2 is commit f3cf2d1: release 1.1's function in a new layout for less power. It is a release
+candidate, not signed off: its sign-off in run R30
+([record](runs/2026-12-21-r30-release-1.2-signoff.rst), `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of that commit) failed DRC alone, and its release bars were not run. Where the power went in release
+1.1 is record R27, and the layouts that led to release 1.2 are record R28.
+
+Changes since release 1.1:
+
+- An RTL patch (`lp/low_power_rtl.patch`, on release 1.1's RTL): a lane's staged words at depths that
+  no select of the mode takes hold their value ("Kilgore-JTL specification", section "Staging depths in
+  use"); the select generator learns the depths taken over two multiframes after each schedule start.
+  Every port behaves as in release 1.1: `make lp-compare` runs both releases side by side under all 15
+  runs of release 1.1's bench and finds no output that differs in any cycle. Reviewed by a reviewer with
+  no part in it (design review LP1 to LP10).
+- A new layout on release 1.0's core with release 1.1's pins: the read registers along their SRAM's read
+  edge, placement and repair priced by the workload's power, the scan_en tree kept through the repair
+  after the clock tree (9 levels, against 17 in releases 1.0 and 1.1), and `test_mode` visible to the
+  flow's repair.
+- Views in `views/release-1.2/`; the scan chains hold 6,675 flops. [doc/integration.rst](doc/integration.rst)
+  lists what changes for chip integration.
 
 ## Release 1.1
 
 Release 1.1 is commit 2ab43d8: release 1.0's layout with ERROR.LANE_LOST added by ECO. Its sign-off is
-run R25 ([record](runs/2026-12-21-r25-release-1.1-signoff.rst)), `make signoff SIGNOFF_FLAGS=--record` in
-a fresh clone of that commit, and its release bars are run R26
+run R25 ([record](runs/2026-12-21-r25-release-1.1-signoff.rst)), and its release bars are run R26
 ([record](runs/2026-12-21-r26-release-1.1-bars.rst)), `SIGNOFF PASS` with 32 checks passed. R24
 ([record](runs/2026-12-21-r24-release-1.1-signoff.rst)) was an earlier try on commit 998f2e0 that lost
-the ECO's sign-off run to memory.
-
-Changes since release 1.0:
+the ECO's sign-off run to memory. Release 1.1 is signed off again in R30.
 
 - ERROR and IRQ_ENABLE bits 23 to 16 (LANE_LOST), set when a lane of the active set leaves sync
   ("Kilgore-JTL ports and registers", section "Lane input"); nothing else at the ports or registers.
-- 40 flops and their cones in the layout; views in `views/release-1.1/`; the scan chains hold 6,461
-  flops, and chains 5 and 7 are 16 and 24 flops longer. [doc/integration.rst](doc/integration.rst)
-  lists which views change.
-
-Later commits change records and documents, not the design, the flow or CI.
+- 40 flops and their cones in the layout; views in `views/release-1.1/`.
 
 ## Release 1.0
 
 Release 1.0 is commit afc6f79. Its `make signoff SIGNOFF_FLAGS=--record` from a fresh clone is run R21
 ([record](runs/2026-12-20-r21-release-signoff.rst)), which gave `SIGNOFF PASS` with every own script
-passing. `signoff run signoff/kilgore_jtl.toml --release` on the same build is run R22
-([record](runs/2026-12-20-r22-release-bars.rst)): `SIGNOFF PASS` with 31 checks passed (frozen, levels
-and faults not applicable), the run's figures within their bands of R21's recorded ones. Its RTL,
-bench and scripts stay as they are, and `make signoff` still builds and signs it off (runs R24 and R25).
+passing, and `signoff run signoff/kilgore_jtl.toml --release` on the same build is run R22
+([record](runs/2026-12-20-r22-release-bars.rst)). Its RTL, bench and scripts stay as they are, and
+`make signoff` still builds and signs it off (runs R24, R25 and R30). Since release 1.2, `make signoff`
+runs its floorplan and scan check on its final DEF rather than its placed one.
 
 ## RTL freeze
 
 The RTL is frozen at commit 484beeb (the split of the read path into bit columns), the last change to
 `rtl/`; coverage has run in CI since the freeze. The specification's section "RTL freeze" gives the rule
 for later changes. Every layout change since then, the 46% floorplan, the gate copies and the ECO stage
-among them, leaves the RTL as it is, and release 1.1 changes it only through the patch in `eco/`. The
-outline, sized from the frozen netlist by the floorplan script:
+among them, leaves the RTL as it is; release 1.1 changes it only through the patch in `eco/`, and
+release 1.2 only through the patch in `lp/` on top of that. The outline, sized from the frozen netlist
+by the floorplan script:
 
 | Item | Value |
 |---|---|
@@ -148,29 +198,35 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the lock, design, bench, mutant and coverage checks of `signoff` on the RTL, the reference
-model's tests, the bench in the four-state simulator, and the flow through global placement
-(synthesis, floorplan, scan swap, global placement, scan stitch) with its guards, the equivalence proof
-of that netlist against the RTL, `signoff run --early` on its DEF, and the floorplan and scan check. For
-release 1.1 it also applies the patches in `eco/` and runs the ECO configuration's lock, design and
-bench checks on the patched RTL, and the patched bench's three lane-loss runs in the four-state
-simulator. The sign-off's bench check runs only the twelve runs of `eco/design.json`; the lane-loss
-runs stand in the configuration as an extra bench, which counts for mutants and coverage, so the
-simulator run is what passes or fails them in CI. The ECO's mutants and coverage do not fit in CI's
-20 minutes and run in `make signoff`.
+It runs the lock, design, bench, mutant and coverage checks of `signoff` on release 1.0's RTL, the
+reference model's tests, the bench in the four-state simulator, and the flow through global placement of
+release 1.0 (synthesis, floorplan, scan swap, global placement, scan stitch) with its guards, the
+equivalence proof of that netlist against the RTL, `signoff run --early` on its DEF, and the floorplan
+and scan check. For release 1.1 it applies the patches in `eco/` and runs the ECO configuration's lock,
+design and bench checks on the patched RTL, and the patched bench's three lane-loss runs in the
+four-state simulator. For release 1.2 it applies `lp/low_power_rtl.patch` on top and runs the same three
+checks of its own configuration with release 1.1's bench, the lane-loss runs in the simulator, and `make
+lp-compare`, which runs releases 1.2 and 1.1 side by side under all 15 bench runs in both simulators and
+fails on any output that differs in any cycle. The sign-off's bench check runs only the twelve runs of a
+design description; the lane-loss runs stand in the configurations as an extra bench, which counts for
+mutants and coverage, so the simulator runs are what pass or fail them in CI. The mutants and coverage
+of releases 1.1 and 1.2, and release 1.2's layout, do not fit in CI's 20 minutes and run in `make
+signoff`. Release 1.0's mutants run beside the rest, which keeps `.ci/run` at 18 minutes (a clean clone
+of commit f3cf2d1 with an empty HOME and 4 threads, beside a sign-off run).
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0's layout to GDS with its ECO
 stage, the hand-off views, the whole `signoff` run, then the project's own scripts on the same layout
 (the proof of the final netlist against the CI stage's with the test pins free, scan shift on all eight
-chains, the four-state reset run, the clock report, the floorplan and scan check, and every bench run
-on the routed netlist); then the same for release 1.1's ECO layout, with its own configuration, the
-proof of its final netlist against the netlist that the cone copy left, and every run of its bench on
-its routed netlist. `SIGNOFF_JOBS=2` signs off both side by side. `SIGNOFF_FLAGS=--record` writes the
+chains, the four-state reset run, the clock report, the floorplan and scan check on the final DEF, and
+every bench run on the routed netlist); then the same for release 1.1's ECO layout, with its own
+configuration and the proof of its final netlist against the netlist that the cone copy left; then
+release 1.2's layout from its own netlist to GDS and the same steps on it, with the proof of its final
+netlist against its own CI stage's. They run one after the other. `SIGNOFF_FLAGS=--record` writes the
 runs' figures to `runs/signoff.csv`. `make handoff` builds the views for chip integration from the
-final layout into `build/handoff/`, reads each one back, and writes a manifest; `make handoff-eco` does
-the same for release 1.1 into `build/handoff-eco/`. The abstract LEF and the timing models are
-committed under `views/` (release 1.0) and `views/release-1.1/`, and each sign-off compares them with
-the ones just built.
+final layout into `build/handoff/`, reads each one back, and writes a manifest; `make handoff-eco` and
+`make handoff-lp` do the same for releases 1.1 and 1.2. The abstract LEF and the timing models are
+committed under `views/` (release 1.0), `views/release-1.1/` and `views/release-1.2/`, and each sign-off
+compares them with the ones just built.
 
 | Target | What it does |
 |---|---|
@@ -192,10 +248,15 @@ the ones just built.
 | `make handoff-eco handoff-selftest-eco signoff-eco` | hand-off views, their read-back on broken copies, and the sign-off with the own scripts, of release 1.1 |
 | `make eco-bench-sim eco-picture` | every run of release 1.1's bench in the four-state simulator; a picture with the ECO's cells marked |
 | `make mutant-proofs` | the proofs from reset of release 1.0's surviving mutants (`tests/mutants/`), which end undecided |
+| `make lp-rtl lp-synth lp-vcd` | release 1.2's RTL under `build/lp`, its synthesis, and the workload's port waveforms for the power pricing |
+| `make lp-place lp-layout` | release 1.2's layout in `build/flow-lp`, to placement or to GDS |
+| `make handoff-lp handoff-selftest-lp signoff-lp` | hand-off views, their read-back on broken copies, and the sign-off with the own scripts, of release 1.2 |
+| `make lp-bench-check lp-bench-sim lp-compare` | release 1.2's lock, design and bench checks; its bench runs in the simulator; releases 1.2 and 1.1 side by side |
 
 `build/` holds every result; it may be a link to a larger disk. `signoff/kilgore_jtl.toml` is release
 1.0's sign-off configuration and `signoff/kilgore_jtl_eco.toml` release 1.1's, both with the locked
-limits of the specification in `signoff/kilgore_jtl.limits.toml`. Run records and the run table are in
+limits of the specification in `signoff/kilgore_jtl.limits.toml`; `signoff/kilgore_jtl_lp.toml` is
+release 1.2's, with `signoff/kilgore_jtl_lp.limits.toml`, which adds the power goal. Run records and the run table are in
 [runs/](runs/runs.rst).
 
 ## Tools
@@ -215,11 +276,12 @@ Verilator 5, KLayout's Python module for pictures, Tcl 8.6 (`tclsh`) for the clo
 | `rtl/` | SystemVerilog, one module per file; `jtl_unpack_table_pkg.sv` is written by `model/gen_unpack_table.py` |
 | `tb/` | the self-checking testbench |
 | `eco/` | release 1.1's RTL and bench patches and its design description for the sign-off |
+| `lp/` | release 1.2's RTL patch on release 1.1's RTL and its design description for the sign-off |
 | `model/` | the Python reference model and the generators of `tests/cases/`, the candidate table and the integration notes' mode table |
 | `tests/` | the model's tests, the generated bench cases, and release 1.0's surviving mutants as patches |
 | `constraints/` | SDC for the `func` and `shift` modes, and the layout flow's own |
 | `flow/`, `scripts/` | floorplan, layout hooks, scan, trunk, ECO stage, checks, hand-off and pictures |
-| `views/` | the committed abstract LEF and timing models, written by `make handoff` (release 1.1's in `views/release-1.1/`) |
+| `views/` | the committed abstract LEF and timing models, written by `make handoff` (releases 1.1 and 1.2 in `views/release-1.1/` and `views/release-1.2/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review |
