@@ -381,3 +381,14 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst`` and ``2026-12-21-rN-*.rst``.
      - releases 1.0 and 1.1 ``SIGNOFF PASS`` (30 and 31 passed); release 1.2 ``SIGNOFF FAIL`` on DRC
        alone (30 passed; 155.74 mW, frozen kept), every own script of all three passes; the router's
        contact beside an unlisted one at ``sdfstp_1``'s ``SET_B`` pin
+   * - R31
+     - release 1.2's flow (00fcc01) with a run-time cell LEF listing 18 unlisted contacts
+     - layout to GDS; ``--only slack,electrical,power`` and ``--only drc``
+     - +0.964
+     - 0
+     - +0.054
+     - not read
+     - 0 (KLayout deck; only the pending row left)
+     - not read
+     - the router's contacts no longer overlap the cells' unlisted ones; 155.72 mW; the fix for release
+       1.2's DRC, not yet in its flow

@@ -91,9 +91,11 @@ The figures of releases 1.0 and 1.1 and their closed items are unchanged: releas
 R25 and R26 (`SIGNOFF PASS`, 31 and 32 checks), release 1.0 in R21 and R22.
 
 Open:
-- Release 1.2's DRC: 14 markers of ct.1_b at 7 `SET_B` pins (above). The fix is to route again with the
-  west contact of `SET_B` known to the router, so that it either uses that contact or keeps clear of it,
-  then the whole sign-off of release 1.2 and its release bars; none of this was run.
+- Release 1.2's DRC: 14 markers of ct.1_b at 7 `SET_B` pins (above). In run R31, an experiment
+  ([record](runs/2026-12-21-r31-contact-experiment.rst)), release 1.2 laid out again with a run-time copy
+  of the cell LEF that lists the kit's 18 unlisted pin contacts (`scripts/lef_cell_contacts.py`) had no
+  DRC marker, 155.72 mW, setup +0.964 ns and hold +0.054 ns. That LEF is not yet in release 1.2's flow;
+  the views, the whole sign-off of release 1.2 and its release bars remain to be run on it.
 - The sign-off's RTL check notes in all three releases (R30) that 32 compare points, bit 4 of the select
   generator's counters (`g_count[*].count_q[4]`), rest on 20,000 random cycles rather than a proof (of
   20,361, 20,481 and 21,123 points in releases 1.0, 1.1 and 1.2).
