@@ -318,12 +318,20 @@ equiv-final: $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_GOLDEN) $(SRAM_VIEWS)/.done
 # to runs/signoff.csv.
 # Release 1.0, the ECO of release 1.1 and the low-power revision of release 1.2 are signed off one after
 # the other. SIGNOFF_JOBS=2 runs two side by side, each then with fewer SIGNOFF_THREADS, but two sign-offs
-# at six threads each ran out of memory on 48 GB (run R24).
+# at six threads each ran out of memory on 48 GB (run R24). Release 1.2's layout runs beside release 1.0's,
+# each a make of its own with no job server between them (the layout flow failed under make -j 2), after
+# their inputs are built one at a time; its log is $(BUILD)/lp-layout.log.
 .PHONY: signoff signoff-base
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
-signoff: final
-	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-base signoff-eco signoff-lp
+signoff:
+	status=0; \
+	$(MAKE) $(NETLIST) $(SRAM_VIEWS)/.done $(LP_NETLIST) $(POWER_TEST_VCD_FILE) $(LP_CELL_LEF) eco-bench || status=1; \
+	{ $(MAKE) lp-layout > $(BUILD)/lp-layout.log 2>&1 || { tail -30 $(BUILD)/lp-layout.log; exit 1; }; } & lp=$$!; \
+	$(MAKE) final || status=1; \
+	wait $$lp || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-base signoff-eco signoff-lp || status=1; \
+	exit $$status
 
 signoff-base: final
 	status=0; \
@@ -653,7 +661,19 @@ LP_RESULTS = $(LP_FLOW_WORK)/results/sky130hd/$(DESIGN)/base
 LP_CORE = 2988.62 1493.28
 POWER_TEST_VCD_FILE = $(BUILD)/sim/workload/workload.vcd
 POWER_AREA_PER_POWER ?= 3
+# The cells' LEF that release 1.2's flow reads: a copy of the kit's that also lists the contacts which the
+# cells' GDS has inside a pin and the kit's LEF leaves out, so that the router does not put its own contact
+# partly over one (rule ct.1_b; runs R30 and R31). contacts.txt lists the contacts added.
+LP_CELL_LEF = $(LP_DIR)/cells/sky130_fd_sc_hd_contacts.lef
+$(LP_CELL_LEF): scripts/lef_cell_contacts.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/lef_cell_contacts.py $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $@.tmp > $(@D)/contacts.txt
+	test -s $(@D)/contacts.txt
+	mv $@.tmp $@
+
 LP = $(MAKE) --no-print-directory FLOW_WORK=$(LP_FLOW_WORK) SRAM_VIEWS=$(SRAM_VIEWS) LAYOUT_NETLIST=$(LP_NETLIST) \
+  SC_LEF=$(CURDIR)/$(LP_CELL_LEF) \
   FLOORPLAN_CORE="$(LP_CORE)" POWER_TEST_VCD=$(POWER_TEST_VCD_FILE) POWER_AREA_PER_POWER=$(POWER_AREA_PER_POWER) \
   READ_AT_SRAM=1 SCAN_ENABLE_KEEP=1 FLOW_SDC=constraints/$(DESIGN)_flow_lp.sdc SDC_FILE=constraints/$(DESIGN)_flow_lp.sdc
 
@@ -664,11 +684,11 @@ $(POWER_TEST_VCD_FILE): $(ECO_DIR)/rtl/.done $(ECO_DIR)/tb/.done $(SIM_SRAM_MODE
 	  $(SIM_VCD_OPTION) $@.tmp > $(@D)/workload.log 2>&1; $(call sim_verdict,$(@D)/workload.log,^BENCH,BENCH)
 	mv $@.tmp $@
 
-lp-place: $(LP_NETLIST) $(POWER_TEST_VCD_FILE)
+lp-place: $(LP_NETLIST) $(POWER_TEST_VCD_FILE) $(LP_CELL_LEF)
 	$(LP) place
 
 lp-layout: $(LP_RESULTS)/6_final.def
-$(LP_RESULTS)/6_final.def: $(LP_NETLIST) $(POWER_TEST_VCD_FILE) FORCE
+$(LP_RESULTS)/6_final.def: $(LP_NETLIST) $(POWER_TEST_VCD_FILE) $(LP_CELL_LEF) FORCE
 	$(LP) final
 
 # RELEASE 1.2 SIGN-OFF
