@@ -392,3 +392,15 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst`` and ``2026-12-21-rN-*.rst``.
      - not read
      - the router's contacts no longer overlap the cells' unlisted ones; 155.72 mW; the fix for release
        1.2's DRC, not yet in its flow
+   * - R32
+     - release 1.2 commit 6fb1cc2
+     - whole ``make signoff`` from a fresh clone with ``--record``, empty build folder: releases 1.0,
+       1.1 and 1.2 to GDS, each signed off with its own scripts (3 h 46 min)
+     - 1.0: +1.224; 1.1: +1.205; 1.2: +0.964
+     - 0
+     - 1.0: +0.077; 1.1: +0.077; 1.2: +0.054
+     - 1.2: 1,226 gcell edges at global routing, none after detailed routing
+     - 0 (KLayout deck), all three releases
+     - 1.2: 0.697
+     - ``SIGNOFF PASS`` for releases 1.0, 1.1 and 1.2 (30, 31 and 31 passed; 1.2 at 155.72 mW, frozen
+       kept), every own script of all three passes; release 1.2's layout is R31's
