@@ -185,7 +185,10 @@ All passed on each release, in this order after its sign-off run:
 
 The hand-off views were written before each sign-off run, and ``rebuilt`` found their LEF and models equal
 to the committed ones (4 of 4 each; release 1.2 against ``views/release-1.2/``). ``make
-handoff-selftest-lp`` was not run on R32's views; it ran on R30's.
+handoff-selftest-lp LP_HANDOFF_RUN=R32`` ran from 22:49 to 23:02 on the working build's views of the same
+layout (not in this run's clone, whose build the release bars were reading) and ended with exit 0: each
+read-back failed on its broken copy (a pin moved inside the LEF, a cut Liberty file at each corner, a
+net dropped from each SPEF, an unknown cell in each netlist, and a renamed gate in the chip clocks).
 
 Running side by side
 --------------------

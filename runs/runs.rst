@@ -404,3 +404,14 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst`` and ``2026-12-21-rN-*.rst``.
      - 1.2: 0.697
      - ``SIGNOFF PASS`` for releases 1.0, 1.1 and 1.2 (30, 31 and 31 passed; 1.2 at 155.72 mW, frozen
        kept), every own script of all three passes; release 1.2's layout is R31's
+   * - R33
+     - release 1.2 commit 6fb1cc2
+     - ``signoff run signoff/kilgore_jtl_lp.toml --release`` on R32's build
+     - as R32
+     - 0
+     - as R32
+     - as R32
+     - 0 (KLayout deck)
+     - as R32
+     - release bars pass: ``SIGNOFF PASS kilgore_jtl_lp`` (32 passed, ``record`` within R32's figures,
+       ``frozen`` and goals held)

@@ -33,17 +33,17 @@ kilgore_jtl_eco,timed_endpoints,32138
 kilgore_jtl_eco,wire_length_um,7.41721e+06
 kilgore_jtl_lp,bench_cycles,5
 kilgore_jtl_lp,bench_throughput_gbps,20.48
-kilgore_jtl_lp,cell_area_um2,695357
+kilgore_jtl_lp,cell_area_um2,696572
 kilgore_jtl_lp,core_area_um2,4.46285e+06
 kilgore_jtl_lp,die_area_um2,4.55854e+06
-kilgore_jtl_lp,excepted_endpoints,5060
+kilgore_jtl_lp,excepted_endpoints,5064
 kilgore_jtl_lp,exceptions,14
-kilgore_jtl_lp,hold_slack_ns,0.102909
+kilgore_jtl_lp,hold_slack_ns,0.054167
 kilgore_jtl_lp,latency_spread_cycles,0
 kilgore_jtl_lp,max_delays_ns,83.611
 kilgore_jtl_lp,period_ns,12.5
-kilgore_jtl_lp,power_mw,155.745
-kilgore_jtl_lp,setup_slack_ns,0.873407
+kilgore_jtl_lp,power_mw,155.724
+kilgore_jtl_lp,setup_slack_ns,0.964292
 kilgore_jtl_lp,synth_cells,67705
-kilgore_jtl_lp,timed_endpoints,34472
-kilgore_jtl_lp,wire_length_um,7.87165e+06
+kilgore_jtl_lp,timed_endpoints,34478
+kilgore_jtl_lp,wire_length_um,7.88203e+06
