@@ -609,7 +609,7 @@ require, where release 1.1's loaded on every edge (design review LP10).
    * - View
      - Change from release 1.1
    * - GDS, netlists with and without supply pins, SPEF
-     - new placement, clock tree and routing; 82,418 instances in the netlist
+     - new placement, clock tree and routing; 82,438 instances in the netlist (run R32)
    * - Abstract LEF
      - same pins, order and outline; new antenna figures of the pins
    * - ``func`` timing models at ss, tt and ff
@@ -621,7 +621,7 @@ require, where release 1.1's loaded on every edge (design review LP10).
        registers follow the lockup latch in chain 1, and chains 6 (``fclk``) and 7 (``pclk``) hold 485
        and 411; the longest load takes 964 shift cycles, and the chains hold 6,675 flops
    * - Power and IR drop
-     - 155.7 mW on the workload at tt, against 178.2 mW; static IR drop 0.615%, against 0.696%
+     - 155.7 mW on the workload at tt, against 178.2 mW; static IR drop 0.603%, against 0.696%
 
 The committed LEF and models of release 1.2 are in ``views/release-1.2/``.
 
@@ -643,17 +643,17 @@ built and signed off release 1.0 again (``SIGNOFF PASS``, R21's timing, power an
 share of 88.4%; the sixteen new ``dclk`` flops are ungated, like the other event bits. The other figures
 of these notes are release 1.0's; release 1.1 keeps its pins, constraints and port budgets.
 
-Release 1.2's figures come from run R30, ``make signoff`` from a clean clone of commit f3cf2d1, which
-built and signed off releases 1.0 and 1.1 again with R25's figures. Release 1.2 is not signed off: its
-run ended ``SIGNOFF FAIL`` on DRC alone (30 checks passed), with 14 markers of rule ct.1_b at 7
-``SET_B`` pins of ``sky130_fd_sc_hd__sdfstp_1`` cells, where the router's contact merges with one that the
-cell's GDS has and its LEF leaves out. Its views are therefore not for tape-out yet. The other figures:
-155.7 mW on the workload at tt, setup +0.873 ns, hold +0.103 ns, IR drop 0.615%, LVS clean, and
-``frozen`` keeps release 1.1's ports, pins, pin order and outline. Its clock report gives 3.399 ns of ``dclk`` and
-``gclk`` insertion and 0.511 ns of skew with OCV, ``fclk`` 2.173 and 0.201 ns, and a gated share of
-88.8%. The mean insertions of "Clocks" are release 1.0's; release 1.2's tree is new, so its timing models
-carry its own latencies, and a chip that balanced its tree to release 1.1's should time the block again
-from release 1.2's models.
+Release 1.2's figures come from run R32, ``make signoff`` from a clean clone of commit 6fb1cc2, which
+built and signed off releases 1.0 and 1.1 again with R25's figures and release 1.2 (``SIGNOFF PASS``, 31
+checks passed, DRC clean and ``frozen`` among them): 155.7 mW on the workload at tt, setup +0.964 ns, hold
++0.054 ns, IR drop 0.603%, LVS clean, and release 1.1's ports, pins, pin order and outline. Its clock
+report gives 3.377 ns of ``dclk`` and ``gclk`` insertion and 0.538 ns of skew with OCV, ``fclk`` 2.140
+and 0.335 ns, and a gated share of 88.8%. The mean insertions of "Clocks" are release 1.0's; release
+1.2's tree is new, so its timing models carry its own latencies, and a chip that balanced its tree to
+release 1.1's should time the block again from release 1.2's models. Release 1.2's layout of run R30
+(commit f3cf2d1) failed DRC at 7 ``SET_B`` pins, where the router's contact merged with one that the
+cell's GDS has and its LEF leaves out; its views were replaced by those of R32's layout, which was routed
+with those contacts known.
 
 These remain open whatever the verdict:
 
@@ -667,5 +667,3 @@ These remain open whatever the verdict:
 - Every figure listed under "Figures that rest on the SRAM's typical view".
 - Release 1.2's test patterns must be made from its own netlist (design review LP10), and for a set
   outside the legal set its rows can differ from release 1.1's (LP4).
-- Release 1.2's DRC markers (rule ct.1_b at 7 ``SET_B`` pins, run R30); the layout must be routed again
-  with that contact known to the router before its views can be used.

@@ -7,7 +7,7 @@ sample slots of 16 bits onto a gapped clock. A 160-bit pass-through bus with thr
 crosses the block on its own clock, and APB holds the mode registers. The design is one flat level,
 `kilgore_jtl`, at about 67,000 synthesized cells and eight SRAM macros, with an 80 MHz link clock.
 
-![Layout of release 1.2, the low-power revision, with its placement regions (run R30)](runs/layout_final_r30_lp.png)
+![Layout of release 1.2, the low-power revision, with its placement regions (run R32)](runs/layout_final_r32_lp.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration are in
@@ -17,10 +17,10 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Targets and results
 
 Release 1.2 is a low-power revision of release 1.1: the same function, pins and outline in a new layout,
-at 10% less power on the workload. It is not signed off yet: its sign-off fails DRC (see Status). Figures
-are from run R30 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit f3cf2d1, which builds
-releases 1.0, 1.1 and 1.2 to GDS, runs the sign-off of all three and the project's own scripts on each),
-recorded in [runs/](runs/runs.rst). Figures that rest on the
+at 12.6% less power on the workload. Figures are from run R32 (`make signoff SIGNOFF_FLAGS=--record` in a
+fresh clone of commit 6fb1cc2, which builds releases 1.0, 1.1 and 1.2 to GDS, runs the sign-off of all
+three and the project's own scripts on each; `SIGNOFF PASS` for all three), recorded in
+[runs/](runs/runs.rst). Figures that rest on the
 SRAM's typical-only view are marked as estimates.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
@@ -28,25 +28,25 @@ SRAM's typical-only view are marked as estimates.
 | Power on the workload, tt, 5 mW per SRAM | recorded; at most 160 mW for 1.2 | 177.9 mW; estimate | 178.2 mW; estimate | 155.7 mW; estimate |
 | Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s |
 | Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all 12 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs, RTL and routed netlist |
-| Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items; setup +1.224 ns, hold +0.077 ns | 45 of 45 items; setup +1.205 ns, hold +0.077 ns | 45 of 45 items; setup +0.873 ns, hold +0.103 ns |
-| `dclk` and `gclk` insertion, ss, OCV, SRAM clock pins included | at most 3.5 ns | 3.272 ns (3.116 ns midway) | 3.278 ns (3.122 ns midway) | 3.399 ns (3.237 ns midway) |
-| `dclk` and `gclk` skew, ss, OCV less CRPR, SRAM clock pins included | at most 0.6 ns | 0.508 ns (0.249 ns midway), partly an estimate | 0.512 ns (0.253 ns midway), partly an estimate | 0.511 ns (0.240 ns midway), partly an estimate |
-| `fclk` insertion and skew, ss, OCV | at most 3.0 and 0.5 ns | 2.130 and 0.214 ns | 2.131 and 0.215 ns | 2.173 and 0.201 ns |
+| Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items; setup +1.224 ns, hold +0.077 ns | 45 of 45 items; setup +1.205 ns, hold +0.077 ns | 45 of 45 items; setup +0.964 ns, hold +0.054 ns |
+| `dclk` and `gclk` insertion, ss, OCV, SRAM clock pins included | at most 3.5 ns | 3.272 ns (3.116 ns midway) | 3.278 ns (3.122 ns midway) | 3.377 ns (3.216 ns midway) |
+| `dclk` and `gclk` skew, ss, OCV less CRPR, SRAM clock pins included | at most 0.6 ns | 0.508 ns (0.249 ns midway), partly an estimate | 0.512 ns (0.253 ns midway), partly an estimate | 0.538 ns (0.269 ns midway), partly an estimate |
+| `fclk` insertion and skew, ss, OCV | at most 3.0 and 0.5 ns | 2.130 and 0.214 ns | 2.131 and 0.215 ns | 2.140 and 0.335 ns |
 | `dclk` registers behind a clock gate | at least 85% | 88.7% (4,921 of 5,550) | 88.4% (4,921 of 5,566) | 88.8% (5,135 of 5,780) |
-| Regional gate enables met in both modes | every enable | 186 gates and copies | 186 gates and copies | 157 gates and copies |
+| Regional gate enables met in both modes | every enable | 186 gates and copies | 186 gates and copies | 159 gates and copies |
 | Outline | about 2:1, die at most 4,561,000 um2 | core 2,988.62 x 1,493.28 um, 46.03%; die 4,558,544 um2 | unchanged (frozen) | release 1.1's outline, pins and pin order (frozen); 46.58% of the core |
 | Signal and grid layers | met1 to met4; grid met4 and met5 | as required | as required | as required |
-| Static IR drop, fed at the met5 pins | at most 2.5% per rail | 0.695%; estimate | 0.696%; estimate | 0.615%; estimate |
+| Static IR drop, fed at the met5 pins | at most 2.5% per rail | 0.695%; estimate | 0.696%; estimate | 0.603%; estimate |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items | 19 of 19 items | 19 of 19 items |
-| DRC and LVS | no violation | 0 markers; LVS clean | 0 markers; LVS clean | **fails: 14 markers of ct.1_b at 7 `SET_B` pins**; LVS clean |
+| DRC and LVS | no violation | 0 markers; LVS clean | 0 markers; LVS clean | 0 markers; LVS clean |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% | 96.7% and 85% | 90% and 80% |
 | Coverage of lines and branches | at least 90% | 100% and 99.68% | 100% and 99.68% | 100% and 99.69% |
 | Scan shift, four-state reset | every chain; no unknown control output | 8 chains, 6,421 flops; pass | 8 chains, 6,461 flops; pass | 8 chains, 6,675 flops; pass |
 | Every output equal to release 1.1's, every cycle, 15 bench runs | no difference | | | 30 of 30 runs (two simulators) |
 
-Release 1.2's power by class against release 1.1's (R27 and R28, `scripts/power_breakdown.py`): the
+Release 1.2's power by class against release 1.1's (R27 and R32, `scripts/power_breakdown.py`): the
 crossbar distribution and SRAM read bus fell from 28.0 to 10.2 mW of switching, the clock network from
-25.4 to 22.2 mW, and the instances from 138.2 to 115.7 mW; the SRAMs' clock pins (22.9 mW) and the
+25.4 to 22.3 mW, and the instances from 138.2 to 115.7 mW; the SRAMs' clock pins (22.9 mW) and the
 allowance of 40 mW stay.
 
 ECO targets of release 1.1 (its own goals in `signoff/kilgore_jtl_eco.toml`, derived from the patch's
@@ -62,18 +62,17 @@ ECO targets of release 1.1 (its own goals in `signoff/kilgore_jtl_eco.toml`, der
 
 ## Status
 
-Release 1.2 is **not signed off**. In R30, `make signoff` from a clean checkout of commit f3cf2d1 built
-releases 1.0, 1.1 and 1.2 to GDS one after the other. Releases 1.0 and 1.1 gave `SIGNOFF PASS` again
-(30 and 31 checks passed) with R25's figures to the last digit, and every own script of both passed.
-Release 1.2 met its power goal (155.7 mW against at most 160 mW, from 178.2 mW) and passed 30 checks,
-`frozen` (ports, pins, pin order and outline of release 1.1) and every timing, clock, IR, LVS, mutant and
-coverage check among them, and every own script on its layout passed; but the run ended `SIGNOFF FAIL
-kilgore_jtl_lp` on DRC: 14 markers of rule ct.1_b (mcon at most 0.17 um long) at the `SET_B` pins of 7
-`sky130_fd_sc_hd__sdfstp_1` flops in the east control region. The cell's GDS has a contact at the west
-end of `SET_B` (6.64 to 6.81 um) that its LEF leaves out, and the router dropped its own contact 0.12 um
-beside it, so the two merge into one 0.295 um long. Releases 1.0 and 1.1 have no such access. The row
-stands in `signoff/pending`. The release bars of release 1.2 (`signoff run signoff/kilgore_jtl_lp.toml
---release`) were not run, since the sign-off failed.
+Release 1.2 is **signed off**: in R32, `make signoff` from a clean checkout of commit 6fb1cc2 built
+releases 1.0, 1.1 and 1.2 to GDS and gave `SIGNOFF PASS` for all three (30, 31 and 31 checks passed), and
+every own script of the three passed. Releases 1.0 and 1.1 gave R25's figures to the last digit. Release
+1.2 met its power goal (155.7 mW against at most 160 mW, from 178.2 mW) with `frozen` (release 1.1's
+ports, pins, pin order and outline) and DRC clean. R30's layout of release 1.2 had failed DRC on 14
+markers of rule ct.1_b at 7 `SET_B` pins of `sky130_fd_sc_hd__sdfstp_1`, where the cell's GDS has a
+contact that its LEF leaves out and the router dropped its own beside it; since commit 6d59557 release
+1.2's flow reads a run-time copy of the cell LEF that lists the kit's 18 such contacts
+(`scripts/lef_cell_contacts.py`, found in the experiment R31), and the row left `signoff/pending`, which
+is empty. Release 1.2's release bars (`signoff run signoff/kilgore_jtl_lp.toml --release`) on R32's build
+are run R33 on R32's build: `SIGNOFF PASS kilgore_jtl_lp`, 32 checks passed, nothing open.
 
 Closed for release 1.2:
 - Where release 1.1's power goes, by unit, net class and register, before any change (R27).
@@ -84,25 +83,22 @@ Closed for release 1.2:
   every corner, the clock targets, IR drop, electrical limits, `frozen`, mutants and coverage, LVS, the
   scan enable tree at 9 levels, and every own script (proof of the final netlist with the test pins free,
   scan shift, four-state reset, clock report, floorplan and scan check, latency in all 15 bench runs).
-- Views in `views/release-1.2/` from R30's layout, compared by `rebuilt` (4 of 4), and the read-back's
-  self-test on them.
+- DRC of the new layout: no marker (R32), with the cells' unlisted pin contacts known to the router.
+- Views in `views/release-1.2/` from R32's layout, compared by `rebuilt` (4 of 4), and the read-back's
+  self-test on them (`make handoff-selftest-lp` on the working build of the same layout).
 
 The figures of releases 1.0 and 1.1 and their closed items are unchanged: release 1.1 is signed off in
 R25 and R26 (`SIGNOFF PASS`, 31 and 32 checks), release 1.0 in R21 and R22.
 
 Open:
-- Release 1.2's DRC: 14 markers of ct.1_b at 7 `SET_B` pins (above). In run R31, an experiment
-  ([record](runs/2026-12-21-r31-contact-experiment.rst)), release 1.2 laid out again with a run-time copy
-  of the cell LEF that lists the kit's 18 unlisted pin contacts (`scripts/lef_cell_contacts.py`) had no
-  DRC marker, 155.72 mW, setup +0.964 ns and hold +0.054 ns. That LEF is not yet in release 1.2's flow;
-  the views, the whole sign-off of release 1.2 and its release bars remain to be run on it.
-- The sign-off's RTL check notes in all three releases (R30) that 32 compare points, bit 4 of the select
-  generator's counters (`g_count[*].count_q[4]`), rest on 20,000 random cycles rather than a proof (of
-  20,361, 20,481 and 21,123 points in releases 1.0, 1.1 and 1.2).
+- The sign-off's RTL check notes in all three releases (R30, R32) that 32 compare points, bit 4 of the
+  select generator's counters (`g_count[*].count_q[4]`), rest on 20,000 random cycles rather than a proof
+  (of 20,361, 20,481 and 21,123 points in releases 1.0, 1.1 and 1.2); in release 1.2's R32 layout a 33rd,
+  `u_lmfc.pending[14]`, joins them.
 - Release 1.2's surviving mutants: 5 and 21 of the draw over all, in the select generator's learning of the depths taken
   (`depth_seen_next`: a bit of a comparison with the lanes taken, and bit 9 of an OR), and 23
   (`u_lmfc.south_enable` never reset, as release 1.1's 22); 90, 96, 105 and 107 of the control draw, of which
-  release 1.1's run set 96 and 105 aside by the sign-off's rule (run R30, 90% and 80% caught). The bench is locked for release 1.2, so no test was added.
+  release 1.1's run set 96 and 105 aside by the sign-off's rule (runs R30 and R32, 90% and 80% caught). The bench is locked for release 1.2, so no test was added.
 - Release 1.0's and 1.1's surviving mutants: 22, 90 and 113 of release 1.0's draw in R25 (96, 98, 105 and
   107 set aside by the sign-off's own rule), and 22, 90, 107 and 113 of the ECO's draw (96 and 105 set
   aside). Proofs from reset with the equivalence checker ended undecided on 22, 90, 98, 107 and 113
@@ -137,11 +133,15 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is commit f3cf2d1: release 1.1's function in a new layout for less power. It is a release
-candidate, not signed off: its sign-off in run R30
-([record](runs/2026-12-21-r30-release-1.2-signoff.rst), `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of that commit) failed DRC alone, and its release bars were not run. Where the power went in release
-1.1 is record R27, and the layouts that led to release 1.2 are record R28.
+Release 1.2 is commit 6fb1cc2: release 1.1's function in a new layout for less power. Its sign-off is
+run R32 ([record](runs/2026-12-21-r32-release-1.2-signoff.rst), `make signoff SIGNOFF_FLAGS=--record` in
+a fresh clone of that commit, `SIGNOFF PASS` with 31 checks passed and every own script), and its release
+bars are run R33 ([record](runs/2026-12-21-r33-release-1.2-bars.rst)), `SIGNOFF PASS kilgore_jtl_lp` with
+32 checks passed on R32's build. Where the power went in
+release 1.1 is record R27, the layouts that led to release 1.2 are record R28, and R30
+([record](runs/2026-12-21-r30-release-1.2-signoff.rst)) is the sign-off of the earlier candidate, commit
+f3cf2d1, which failed DRC alone; R31 ([record](runs/2026-12-21-r31-contact-experiment.rst)) found the
+fix.
 
 Changes since release 1.1:
 
@@ -155,6 +155,10 @@ Changes since release 1.1:
   edge, placement and repair priced by the workload's power, the scan_en tree kept through the repair
   after the clock tree (9 levels, against 17 in releases 1.0 and 1.1), and `test_mode` visible to the
   flow's repair.
+- The cells' LEF in release 1.2's flow is a run-time copy of the kit's that also lists the 18 contacts
+  which the cells' GDS has inside a pin and the kit's LEF leaves out (`scripts/lef_cell_contacts.py`), so
+  the router keeps clear of them; `scripts/contact_access.py` finds router contacts partly over one in a
+  DEF (7 in R30's layout of release 1.2, none in R32's or in release 1.0's).
 - Views in `views/release-1.2/`; the scan chains hold 6,675 flops. [doc/integration.rst](doc/integration.rst)
   lists what changes for chip integration.
 
@@ -164,7 +168,7 @@ Release 1.1 is commit 2ab43d8: release 1.0's layout with ERROR.LANE_LOST added b
 run R25 ([record](runs/2026-12-21-r25-release-1.1-signoff.rst)), and its release bars are run R26
 ([record](runs/2026-12-21-r26-release-1.1-bars.rst)), `SIGNOFF PASS` with 32 checks passed. R24
 ([record](runs/2026-12-21-r24-release-1.1-signoff.rst)) was an earlier try on commit 998f2e0 that lost
-the ECO's sign-off run to memory. Release 1.1 is signed off again in R30.
+the ECO's sign-off run to memory. Release 1.1 is signed off again in R30 and R32.
 
 - ERROR and IRQ_ENABLE bits 23 to 16 (LANE_LOST), set when a lane of the active set leaves sync
   ("Kilgore-JTL ports and registers", section "Lane input"); nothing else at the ports or registers.
@@ -176,7 +180,7 @@ Release 1.0 is commit afc6f79. Its `make signoff SIGNOFF_FLAGS=--record` from a 
 ([record](runs/2026-12-20-r21-release-signoff.rst)), which gave `SIGNOFF PASS` with every own script
 passing, and `signoff run signoff/kilgore_jtl.toml --release` on the same build is run R22
 ([record](runs/2026-12-20-r22-release-bars.rst)). Its RTL, bench and scripts stay as they are, and
-`make signoff` still builds and signs it off (runs R24, R25 and R30). Since release 1.2, `make signoff`
+`make signoff` still builds and signs it off (runs R24, R25, R30 and R32). Since release 1.2, `make signoff`
 runs its floorplan and scan check on its final DEF rather than its placed one.
 
 ## RTL freeze
@@ -213,8 +217,8 @@ fails on any output that differs in any cycle. The sign-off's bench check runs o
 design description; the lane-loss runs stand in the configurations as an extra bench, which counts for
 mutants and coverage, so the simulator runs are what pass or fail them in CI. The mutants and coverage
 of releases 1.1 and 1.2, and release 1.2's layout, do not fit in CI's 20 minutes and run in `make
-signoff`. Release 1.0's mutants run beside the rest, which keeps `.ci/run` at 18 minutes (a clean clone
-of commit f3cf2d1 with an empty HOME and 4 threads, beside a sign-off run).
+signoff`. Release 1.0's mutants run beside the rest, which keeps `.ci/run` at 20 minutes (a clean clone
+of commit 6fb1cc2 with an empty HOME, beside a sign-off run, R32).
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0's layout to GDS with its ECO
 stage, the hand-off views, the whole `signoff` run, then the project's own scripts on the same layout
@@ -223,7 +227,8 @@ chains, the four-state reset run, the clock report, the floorplan and scan check
 every bench run on the routed netlist); then the same for release 1.1's ECO layout, with its own
 configuration and the proof of its final netlist against the netlist that the cone copy left; then
 release 1.2's layout from its own netlist to GDS and the same steps on it, with the proof of its final
-netlist against its own CI stage's. They run one after the other. `SIGNOFF_FLAGS=--record` writes the
+netlist against its own CI stage's. The sign-offs run one after the other; release 1.2's layout runs
+beside release 1.0's, each a make of its own (3 h 46 min in all in R32). `SIGNOFF_FLAGS=--record` writes the
 runs' figures to `runs/signoff.csv`. `make handoff` builds the views for chip integration from the
 final layout into `build/handoff/`, reads each one back, and writes a manifest; `make handoff-eco` and
 `make handoff-lp` do the same for releases 1.1 and 1.2. The abstract LEF and the timing models are
