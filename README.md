@@ -42,7 +42,7 @@ SRAM's typical-only view are marked as estimates.
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% | 96.7% and 85% | 90% and 80% |
 | Coverage of lines and branches | at least 90% | 100% and 99.68% | 100% and 99.68% | 100% and 99.69% |
 | Scan shift, four-state reset | every chain; no unknown control output | 8 chains, 6,421 flops; pass | 8 chains, 6,461 flops; pass | 8 chains, 6,675 flops; pass |
-| Every output equal to release 1.1's, every cycle, 15 bench runs | no difference | | | 30 of 30 runs (two simulators) |
+| Every output equal to release 1.1's, every cycle, 15 bench runs | no difference | | | 30 of 30 runs (two simulators; `make lp-compare` in `.ci/run` of commit 6fb1cc2, beside R32) |
 
 Release 1.2's power by class against release 1.1's (R27 and R32, `scripts/power_breakdown.py`): the
 crossbar distribution and SRAM read bus fell from 28.0 to 10.2 mW of switching, the clock network from
@@ -79,7 +79,7 @@ Closed for release 1.2:
 - The RTL patch in `lp/` with its specification text, a review by a reviewer with no part in it (design
   review LP1 to LP10), and `make lp-compare`, which finds no output of releases 1.2 and 1.1 that differs
   in any cycle of the 15 bench runs.
-- The layout (R28, seven layouts): the power goal with margin (155.7 mW), setup and hold in both modes at
+- The layout (R28, seven layouts; the final one R32): the power goal with margin (155.7 mW), setup and hold in both modes at
   every corner, the clock targets, IR drop, electrical limits, `frozen`, mutants and coverage, LVS, the
   scan enable tree at 9 levels, and every own script (proof of the final netlist with the test pins free,
   scan shift, four-state reset, clock report, floorplan and scan check, latency in all 15 bench runs).
