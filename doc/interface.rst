@@ -261,9 +261,10 @@ capture disarms, and STATUS.CAPTURED is set. Arming while armed has no further e
 restarts the cycle count used for mode changes (below), and a running read schedule restarts at the
 new boundaries from read index -3, as at a mode change, so rows of the multiframe in progress may be
 lost. When RBD - LEAD is below 3, the restart waits for the first boundary whose index -3 is still
-ahead, so more than one multiframe can be lost. A capture before the boundary B of a scheduled change
-cancels the schedule, and the set stays pending and is scheduled again on the new count. A capture
-after B completes the change and restarts the schedule with the new set. A capture that falls on an
+ahead, so more than one multiframe can be lost. A capture whose count-zero cycle *a* + 2 is at or
+before the boundary B of a scheduled change cancels the schedule, and the set stays pending and is
+scheduled again on the new count. A capture with *a* + 2 after B completes the change and restarts the
+schedule with the new set. A capture that falls on an
 existing boundary restarts the count and moves nothing.
 
 After a capture, every later rising edge of SYSREF is monitored against the LMFC, as in the same
@@ -437,8 +438,9 @@ MODE_WINDOW
 The mode registers hold the values to be committed, and are not checked by the hardware. LEAD,
 the advances and N are derived from L, M, S, N', F and K as the specification says, and the reference
 model computes them. M and S reach the hardware only through F, N and LEAD. A mode outside the legal
-set, or one that the candidate lists do not cover, gives undefined rows (a missing candidate also sets
-UNPACK_MISS). Such rows can differ between releases 1.1 and 1.2, since release 1.2 learns from the
+set gives undefined rows. In a legal mode that the candidate lists do not cover, each slot whose
+position is missing is output as 0 and sets UNPACK_MISS, and the other slots are unchanged. Rows of a
+set outside the legal set can differ between releases 1.1 and 1.2, since release 1.2 learns from the
 selects which staged words a mode takes (design review LP4).
 
 Status crossing
@@ -478,7 +480,8 @@ only while the request is up. Outcomes where requests meet:
 
 A pending set becomes active at an LMFC boundary of the active mode. First the cycle count since the
 last capture (or since the ``dclk`` reset, before any capture) is reduced modulo the new multiframe
-length W_new, which takes 77 cycles from the set's arrival on ``dclk``. The set is then scheduled at the first boundary D of the
+length W_new, which takes 77 cycles from the set's arrival on ``dclk`` and starts again at each capture
+while the set is pending. The set is then scheduled at the first boundary D of the
 active mode at which D + 4 W_old has a count that is a multiple of W_new, and becomes active at
 B = D + 4 W_old. The count is 64 bits wide and never wraps in practice. The transmitter's LMFC and
 ours therefore stay aligned across a change of multiframe length.
