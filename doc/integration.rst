@@ -302,7 +302,7 @@ edge after the port rises, however short the port pulse.
      - ``dclk``
      - Lanes, buffers, crossbars, multiframe timer and sample output. The active mode becomes
        disabled, the pending set and SYSREF arming are cleared, and ``smp_*`` read 0.
-       STATUS.DCLK_RESET is 1 until two ``pclk`` edges after the ``dclk`` logic leaves reset.
+       STATUS.DCLK_RESET is 1 until four ``pclk`` edges after the ``dclk`` logic leaves reset.
      - The APB registers. A mode must be committed again.
    * - ``frst_n``
      - ``fclk``

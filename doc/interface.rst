@@ -148,8 +148,11 @@ first load at the third. In test mode the synchronizers are bypassed.
   returns to its reset value (link disabled, every lane disabled), the pending set is cleared,
   SYSREF arming and capture are cleared, ``smp_gclk_en`` is 0 and ``smp_data`` and ``smp_fstart``
   are 0. The LMFC restarts with count 0 in the first cycle after the synchronizer releases. The APB
-  registers keep their values, and STATUS.DCLK_RESET is 1 while the ``dclk`` logic is in reset,
-  including its synchronizer. Software must commit a mode again after the reset.
+  registers keep their values. STATUS.DCLK_RESET rises at the second ``pclk`` edge after ``drst_n``
+  falls and falls at the fourth ``pclk`` edge after the ``dclk`` synchronizer releases, in each case
+  one edge later when the change meets an edge's setup and hold window. It shows every reset pulse,
+  however short, and covers the ``dclk`` synchronizer. Software must commit a mode again after the
+  reset.
 
 ``presetn`` alone
   The APB registers return to their reset values (including ERROR and IRQ_ENABLE). The active mode,
@@ -158,7 +161,9 @@ first load at the third. In test mode the synchronizers are bypassed.
   written before the commit, or not at all. A snapshot that is taken on ``dclk`` in the few cycles
   before or after ``presetn`` falls can be lost with its events, while events that are only gathered
   when it falls set their ERROR bits after the reset. Software therefore reads LANE_STATUS after
-  ``presetn`` rather than relying on ERROR for events near the reset.
+  ``presetn`` rather than relying on ERROR for events near the reset. STATUS.DCLK_RESET reads 1 after
+  ``presetn`` until the ``dclk`` reset state has crossed, two ``pclk`` edges after the APB logic leaves
+  reset.
 
 ``frst_n`` alone
   The pass-through valid flags return to 0. The pass-through data registers have no reset and keep
@@ -258,14 +263,25 @@ JESD204B subclass 1 and subclass 2 deterministic latency, section "SYSREF captur
 CONTROL.ARM arms the capture. The next rising edge of SYSREF, at cycle *a*, is captured: the LMFC
 count becomes 0 in cycle *a* + 2, so that cycle and every W cycles after it are boundaries, the
 capture disarms, and STATUS.CAPTURED is set. Arming while armed has no further effect. A capture also
-restarts the cycle count used for mode changes (below), and a running read schedule restarts at the
-new boundaries from read index -3, as at a mode change, so rows of the multiframe in progress may be
-lost. When RBD - LEAD is below 3, the restart waits for the first boundary whose index -3 is still
-ahead, so more than one multiframe can be lost. A capture whose count-zero cycle *a* + 2 is at or
-before the boundary B of a scheduled change cancels the schedule, and the set stays pending and is
-scheduled again on the new count. A capture with *a* + 2 after B completes the change and restarts the
-schedule with the new set. A capture that falls on an
-existing boundary restarts the count and moves nothing.
+restarts the cycle count used for mode changes (below).
+
+A capture that falls on an existing boundary restarts the count and moves nothing. A capture that moves
+the LMFC restarts the read schedule at the new boundaries from read index -3, as at a mode change. The
+restarted schedule shows index -3 in cycle *a* + 2 + RBD - LEAD - 3, with RBD and LEAD of the set that
+is active after the capture. When RBD - LEAD is below 3, it waits for the first new boundary whose
+index -3 falls in cycle *a* + 2 or later. The old schedule reads on until the restarted one shows index
+-3, so only the rows of the multiframe that it is reading then can be lost. A second capture before
+that cycle moves the start again by the same rule, unless it falls on the first capture's boundaries,
+and the old schedule reads on until the new start.
+
+A capture whose count-zero cycle *a* + 2 is at or before the boundary B of a scheduled change cancels
+the schedule, and the set stays pending and is scheduled again on the new count. The old schedule then
+reads on through the multiframe that the change would have left empty. If it has already ended there,
+or if the new set's schedule has already started (when RBD - LEAD of the new set is below 3), the
+active set's schedule restarts as above, also for a capture on an existing boundary, and a schedule
+already started for the cancelled set reads nothing after cycle *a* + 1. A capture with *a* + 2 after B
+completes the change, and if it moves the LMFC, restarts the schedule with the new set. The old set's
+schedule then still ends after index 0 of its empty multiframe.
 
 After a capture, every later rising edge of SYSREF is monitored against the LMFC, as in the same
 article's valid window around the LMFC. The edge's phase is the LMFC count in cycle *a* + 2, recorded
@@ -446,7 +462,9 @@ selects which staged words a mode takes (design review LP4).
 Status crossing
   STATUS (but DCLK_RESET), LANE_STATUS, SYSREF_STATUS, ACTIVE_* and the events behind ERROR reach the
   APB side as one snapshot, refreshed continuously by a four-phase handshake. A read returns the last complete snapshot, so a read that races an update returns the
-  snapshot before or after it, never a mixture. Events are never lost or counted twice, except that a
+  snapshot before or after it, never a mixture. While STATUS.DCLK_RESET is 1 these registers read 0,
+  and after it they read 0 until the first snapshot, so a read returns either a whole snapshot or
+  zeros with DCLK_RESET at 1 or just fallen. Events are never lost or counted twice, except that a
   ``dclk`` reset clears events that the ``pclk`` side has not yet taken (a snapshot already taken on
   ``dclk`` but not yet on ``pclk`` is lost with them), and except near ``presetn`` (see "Resets"). The
   snapshot repeats every 8 ``pclk`` cycles. With the clocks at 80 and 50 MHz, an event in ``dclk``
@@ -464,12 +482,16 @@ only while the request is up. Outcomes where requests meet:
 - A commit while a set is SCHEDULED is refused (``apb_pslverr``) and has no effect. SCHEDULED lasts
   until the new read schedule has started, so that a second change cannot overtake the first one's
   switch of schedules.
-- A commit or an arm while STATUS.DCLK_RESET is 1, or while the ``dclk`` logic enters reset before
-  answering, is refused and has no effect; nothing is replayed when the reset ends.
+- A commit or an arm is refused and has no effect when STATUS.DCLK_RESET is 1 as it would start, or
+  when STATUS.DCLK_RESET rises before the ``dclk`` side's answer has reached ``pclk``. Nothing is
+  replayed when the reset ends. For a request left unanswered when ``drst_n`` falls, ``apb_pready``
+  and ``apb_pslverr`` rise at the fourth ``pclk`` edge after the fall, or at the fifth when the fall
+  meets an edge's setup and hold window.
 - An arm while armed completes normally and changes nothing.
 - A second commit or arm waits until the handshake of the previous one has returned to idle. After
-  ``presetn`` a new request also waits four ``pclk`` cycles, so that an acknowledge still on its way
-  for a withdrawn request is not taken as the answer to the next one.
+  ``presetn`` a new request also waits four ``pclk`` cycles before it starts or is refused, so that an
+  acknowledge still on its way for a withdrawn request is not taken as the answer to the next one, and
+  the ``dclk`` reset state has crossed.
 - A commit answered just before the ``dclk`` logic enters reset may complete with or without
   ``apb_pslverr``; either way the reset discards the set.
 - The ``dclk`` side decides on SCHEDULED one cycle before it takes the set. A commit that arrives in

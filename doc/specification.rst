@@ -67,9 +67,12 @@ Crossings
   creates no request and loses no acknowledge.
 - ``dclk`` reset state to ``pclk``. The synchronized ``dclk`` reset also drives a reset synchronizer
   on ``pclk``, which asserts at once and releases two ``pclk`` edges after the ``dclk`` logic leaves
-  reset, so STATUS.DCLK_RESET covers the ``dclk`` synchronizer too. While it is asserted, a
-  commit or arm is withdrawn and answered with ``apb_pslverr``, so no request is left standing to be
-  replayed when ``dclk`` leaves reset, however short the reset pulse.
+  reset, so that no reset pulse is missed. Its output asserts asynchronously, so the ``pclk`` logic
+  takes it as data only through a two-flop synchronizer that ``presetn`` sets to the reset state. The
+  commit and arm handshakes, the status copy and STATUS.DCLK_RESET all read that synchronizer, and
+  every ``pclk`` register sees the state change at the same edge. While it shows reset, a commit or
+  arm is withdrawn and answered with ``apb_pslverr``, so no request is left standing to be replayed
+  when ``dclk`` leaves reset.
 - ``dclk`` to ``pclk``, status. A continuous four-phase snapshot loop carries the status, the active
   set and the events accumulated since the previous snapshot. The held words are stable while the
   synchronized acknowledge qualifies them.
