@@ -298,7 +298,7 @@ ci: model-test
 	echo "ci: release 1.0's bench, mutants and coverage exit $$status, the rest exit $$rest"; \
 	test $$status -eq 0 && test $$rest -eq 0
 ci-mutants: bench-check
-ci-rest: bench-sim ci-flow equiv ci-early ci-check eco-bench-check lp-bench-check lp-compare
+ci-rest: bench-sim ci-flow equiv ci-early ci-check eco-bench-check lp-bench-check lp-compare r13-bench-check
 
 # FINAL NETLIST AGAINST THE CI STAGE
 # With scan_en and test_mode free, so that the proof takes in the scan paths and every copy of a regional clock
@@ -316,21 +316,51 @@ equiv-final: $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL_GOLDEN) $(SRAM_VIEWS)/.done
 # its final netlist against the CI stage and the simulations on its routed netlist. Every step runs even
 # after a failure, and the target fails if any step did. SIGNOFF_FLAGS=--record writes the run's figures
 # to runs/signoff.csv.
-# Release 1.0, the ECO of release 1.1 and the low-power revision of release 1.2 are signed off one after
-# the other. SIGNOFF_JOBS=2 runs two side by side, each then with fewer SIGNOFF_THREADS, but two sign-offs
-# at six threads each ran out of memory on 48 GB (run R24). Release 1.2's layout runs beside release 1.0's,
-# each a make of its own with no job server between them (the layout flow failed under make -j 2), after
-# their inputs are built one at a time; its log is $(BUILD)/lp-layout.log.
+# SIGNOFF_RELEASES names the releases to sign off, release 1.3 alone by default and all four with
+# SIGNOFF_RELEASES="1.0 1.1 1.2 1.3". A sign-off also reads the layout that its frozen start comes from:
+# release 1.3 starts from release 1.2's final layout, release 1.2 from release 1.1's, and the ECO of
+# release 1.1 runs on release 1.0's. The inputs of the layouts are built one at a time, then the layouts
+# run side by side, each a make of its own with no job server between them (the layout flow failed under
+# make -j 2). Release 1.0's runs in the foreground, and releases 1.2 and 1.3 write their logs to
+# $(BUILD)/lp-layout.log and $(BUILD)/r13-layout.log. The sign-offs then run one after the other, in
+# release order. SIGNOFF_JOBS=2 runs two side by side, each then with fewer SIGNOFF_THREADS, but two
+# sign-offs at six threads each ran out of memory on 48 GB (run R24).
 .PHONY: signoff signoff-base
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
+SIGNOFF_RELEASES ?= 1.3
+signoff_target_1.0 = signoff-base
+signoff_target_1.1 = signoff-eco
+signoff_target_1.2 = signoff-lp
+signoff_target_1.3 = signoff-r13
+signoff_chosen = $(filter $(1),$(SIGNOFF_RELEASES))
+SIGNOFF_TARGETS = $(strip $(foreach release,1.0 1.1 1.2 1.3,$(if $(call signoff_chosen,$(release)),$(signoff_target_$(release)))))
+SIGNOFF_UNKNOWN = $(filter-out 1.0 1.1 1.2 1.3,$(SIGNOFF_RELEASES))
+
+# Layouts and inputs of the chosen releases
+# signoff-eco makes the ECO's layout itself, so it is laid out here only for release 1.2 without 1.1.
+SIGNOFF_BASE_LAYOUT = $(call signoff_chosen,1.0 1.1 1.2)
+SIGNOFF_ECO_LAYOUT = $(if $(call signoff_chosen,1.1),,$(call signoff_chosen,1.2))
+SIGNOFF_LP_LAYOUT = $(call signoff_chosen,1.2 1.3)
+SIGNOFF_R13_LAYOUT = $(call signoff_chosen,1.3)
+SIGNOFF_INPUTS = $(strip $(if $(SIGNOFF_BASE_LAYOUT),$(NETLIST)) $(SRAM_VIEWS)/.done \
+  $(if $(SIGNOFF_LP_LAYOUT),$(LP_NETLIST) $(POWER_TEST_VCD_FILE) $(LP_CELL_LEF)) \
+  $(if $(call signoff_chosen,1.1 1.2),eco-bench) $(if $(SIGNOFF_R13_LAYOUT),$(R13_NETLIST) r13-bench))
+
+define background_layout
+{ $(MAKE) $(1) > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }; } & layouts="$$layouts $$!";
+endef
+
 signoff:
-	status=0; \
-	$(MAKE) $(NETLIST) $(SRAM_VIEWS)/.done $(LP_NETLIST) $(POWER_TEST_VCD_FILE) $(LP_CELL_LEF) eco-bench || status=1; \
-	{ $(MAKE) lp-layout > $(BUILD)/lp-layout.log 2>&1 || { tail -30 $(BUILD)/lp-layout.log; exit 1; }; } & lp=$$!; \
-	$(MAKE) final || status=1; \
-	wait $$lp || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-base signoff-eco signoff-lp || status=1; \
+	@test -n "$(SIGNOFF_TARGETS)" && test -z "$(SIGNOFF_UNKNOWN)" \
+	  || { echo "SIGNOFF_RELEASES=\"$(SIGNOFF_RELEASES)\": name one or more of 1.0 1.1 1.2 1.3"; exit 1; }
+	status=0; layouts=; \
+	$(MAKE) $(SIGNOFF_INPUTS) || status=1; \
+	$(if $(SIGNOFF_LP_LAYOUT),$(call background_layout,lp-layout)) \
+	$(if $(SIGNOFF_R13_LAYOUT),$(call background_layout,r13-layout)) \
+	$(if $(SIGNOFF_BASE_LAYOUT),$(MAKE) final $(if $(SIGNOFF_ECO_LAYOUT),eco-layout) || status=1;) \
+	for layout in $$layouts; do wait $$layout || status=1; done; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(SIGNOFF_TARGETS) || status=1; \
 	exit $$status
 
 signoff-base: final
@@ -789,3 +819,112 @@ lp-compare: $(LP_DIR)/rtl/.done $(ECO_DIR)/rtl/.done $(ECO_DIR)/tb/.done $(SIM_S
 	    > $(COMPARE_DIR)/four_state/$$run.log 2>&1; echo "exit $$?" >> $(COMPARE_DIR)/four_state/$$run.log; \
 	  $(call compare_verdict,$(COMPARE_DIR)/four_state/$$run.log,four-state,$$run) \
 	done; exit $$status
+
+# RELEASE 1.3: THE CAPTURE FIXES
+# Release 1.2's RTL with the capture patch and release 1.1's bench with the capture runs, in copies under
+# build/r13. Its netlist is laid out anew in a flow folder of its own, with release 1.2's settings, core,
+# cell LEF and workload waveforms.
+.PHONY: r13-rtl r13-bench r13-synth r13-place r13-layout r13-picture
+R13_DIR = $(BUILD)/r13
+R13_RTL_PATCH = r13/capture_rtl.patch
+R13_BENCH_PATCH = r13/capture_bench.patch
+R13_RTL_FILES := $(addprefix $(R13_DIR)/,$(RTL_FILES))
+R13_BENCH = $(R13_DIR)/tb/$(DESIGN)_tb.sv
+R13_SYNTH_DIR = $(R13_DIR)/synth
+R13_NETLIST = $(R13_SYNTH_DIR)/$(DESIGN).synth.v
+
+r13-rtl: $(R13_DIR)/rtl/.done
+$(R13_DIR)/rtl/.done: $(LP_DIR)/rtl/.done $(R13_RTL_PATCH)
+	rm -rf $(R13_DIR)/rtl
+	mkdir -p $(R13_DIR)/rtl
+	cp $(LP_RTL_FILES) $(R13_DIR)/rtl/
+	patch -p1 -d $(R13_DIR) --no-backup-if-mismatch < $(R13_RTL_PATCH)
+	touch $@
+
+r13-bench: $(R13_DIR)/tb/.done
+$(R13_DIR)/tb/.done: $(ECO_DIR)/tb/.done $(R13_BENCH_PATCH)
+	rm -rf $(R13_DIR)/tb
+	mkdir -p $(R13_DIR)/tb
+	cp $(ECO_DIR)/tb/$(DESIGN)_tb.sv $(R13_DIR)/tb/
+	patch -p1 -d $(R13_DIR) --no-backup-if-mismatch < $(R13_BENCH_PATCH)
+	touch $@
+
+r13-synth: $(R13_NETLIST)
+$(R13_NETLIST): private SYNTH_DIR = $(R13_SYNTH_DIR)
+$(R13_NETLIST): private RTL_FILES = $(R13_RTL_FILES)
+$(R13_NETLIST): $(R13_DIR)/rtl/.done tools/synth.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_common.sdc \
+  $(SRAM_VIEWS)/.done
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(SYNTH_NOTES) $(SYNTH_DIR)/synth.log || true
+
+# R13 is release 1.2's call with another flow folder and netlist after its own. The later setting on make's
+# command line wins, so release 1.3 keeps every other setting of release 1.2's layout.
+R13_FLOW_WORK = $(BUILD)/flow-r13
+R13_RESULTS = $(R13_FLOW_WORK)/results/sky130hd/$(DESIGN)/base
+R13 = $(LP) FLOW_WORK=$(R13_FLOW_WORK) LAYOUT_NETLIST=$(R13_NETLIST)
+
+r13-place: $(R13_NETLIST) $(POWER_TEST_VCD_FILE) $(LP_CELL_LEF)
+	$(R13) place
+
+r13-layout: $(R13_RESULTS)/6_final.def
+$(R13_RESULTS)/6_final.def: $(R13_NETLIST) $(POWER_TEST_VCD_FILE) $(LP_CELL_LEF) FORCE
+	$(R13) final
+
+# The picture's make is told not to remake the final DEF (-o), because its rule would run the layout again.
+r13-picture: r13-layout
+	$(R13) picture PICTURE_DEF=$(R13_RESULTS)/6_final.def PICTURE_DIR=$(BUILD)/pictures-r13 -o $(R13_RESULTS)/6_final.def
+
+# RELEASE 1.3 SIGN-OFF
+# The steps of release 1.2's sign-off on release 1.3's layout, with a CI stage of its own for the proof of
+# its final netlist, and the latency in every run of release 1.3's bench, the extra runs of its
+# configuration included. The frozen check reads release 1.2's final DEF, which make signoff lays out too.
+.PHONY: signoff-r13 handoff-r13 handoff-selftest-r13
+R13_SIGNOFF_CONFIG = signoff/$(DESIGN)_r13.toml
+R13_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_r13
+R13_HANDOFF_RUN ?= unrecorded
+R13_SIM_DIR = $(BUILD)/sim-r13
+R13_CI_DIR = $(BUILD)/ci-r13
+R13_DESIGN_RUNS = $(shell python3 -c "import json; \
+  print(' '.join(a.split('=', 1)[1] for a in json.load(open('r13/design.json'))['bench']['plusargs']))")
+R13_EXTRA_RUNS = $(shell python3 -c "import tomllib; config = tomllib.load(open('$(R13_SIGNOFF_CONFIG)', 'rb')); \
+  print(' '.join(a.split('=', 1)[1] for b in config.get('extra_bench', []) for a in b['plusargs']))")
+R13_BENCH_RUNS = $(R13_DESIGN_RUNS) $(R13_EXTRA_RUNS)
+R13_VIEWS = RESULTS=$(R13_RESULTS) HANDOFF_DIR=$(BUILD)/handoff-r13 HANDOFF_WORK=$(BUILD)/handoff-r13-work \
+  SIGNOFF_CONFIG=$(R13_SIGNOFF_CONFIG) HANDOFF_RUN="$(R13_HANDOFF_RUN)"
+
+handoff-r13: r13-layout
+	$(MAKE) handoff $(R13_VIEWS)
+handoff-selftest-r13: r13-layout
+	$(MAKE) handoff-selftest $(R13_VIEWS)
+
+signoff-r13: r13-layout r13-bench
+	status=0; \
+	$(MAKE) handoff $(R13_VIEWS) || status=1; \
+	signoff run $(R13_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF_DIR) || status=1; \
+	$(R13) $(R13_CI_DIR)/$(DESIGN).gp.v CI_DIR=$(R13_CI_DIR) || status=1; \
+	$(MAKE) equiv-final EQUIV_FINAL_NETLIST=$(R13_RESULTS)/6_final.v EQUIV_FINAL_GOLDEN=$(R13_CI_DIR)/$(DESIGN).gp.v \
+	  EQUIV_FINAL_DIR=$(BUILD)/equiv_final_r13 || status=1; \
+	$(MAKE) scan-sim NETLIST=$(R13_RESULTS)/6_final.v SCAN_CHAINS=$(R13_RESULTS)/scan_chains.txt SIM_DIR=$(R13_SIM_DIR) \
+	  || status=1; \
+	$(MAKE) reset-sim NETLIST=$(R13_RESULTS)/6_final.v SIM_DIR=$(R13_SIM_DIR) || status=1; \
+	$(MAKE) clock-report CLOCK_DEF=$(R13_RESULTS)/6_final.def CLOCK_DIR=$(R13_FLOW_WORK)/clock \
+	  CLOCK_REPORT=$(R13_FLOW_WORK)/clock_report.txt CLOCK_SPEF_SLOW=$(R13_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
+	  CLOCK_SPEF_FAST=$(R13_SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef || status=1; \
+	$(R13) check CHECK_DEF=$(R13_RESULTS)/6_final.def || status=1; \
+	$(MAKE) latency-check LATENCY_NETLIST=$(R13_RESULTS)/6_final.v LATENCY_BENCH=$(R13_BENCH) \
+	  LATENCY_RUNS="$(R13_BENCH_RUNS)" SIM_DIR=$(R13_SIM_DIR) || status=1; \
+	exit $$status
+
+# RELEASE 1.3 IN CI
+# The lock, design and bench checks of release 1.3's configuration on its patched RTL and bench, then the
+# extra runs of that configuration in the four-state simulator, since the sign-off's bench check runs only
+# the twelve of the design description. Its mutants and coverage run in make signoff.
+.PHONY: r13-bench-check r13-bench-sim
+R13_SIM_RUNS ?= $(R13_BENCH_RUNS)
+r13-bench-check: r13-rtl r13-bench
+	signoff run $(R13_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/r13-bench
+	$(MAKE) --no-print-directory r13-bench-sim R13_SIM_RUNS="$(R13_EXTRA_RUNS)"
+r13-bench-sim: r13-rtl r13-bench
+	$(MAKE) --no-print-directory bench-sim BENCH_RUNS="$(R13_SIM_RUNS)" BENCH_RTL="$(R13_RTL_FILES)" \
+	  BENCH_TB=$(R13_BENCH) SIM_DIR=$(R13_SIM_DIR)
