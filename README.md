@@ -65,7 +65,7 @@ ECO targets of release 1.1 (its own goals in `signoff/kilgore_jtl_eco.toml`, der
 Release 1.3 (mends of the read schedule's restart at SYSREF captures and of the `dclk` reset state's
 crossing to `pclk`, `r13/`) is **open and not signed off**. Its RTL patch, bench runs (`capture_change`,
 `capture_move`, `capture_rbd3`, `capture_again`, `capture_cancel`), make targets, sign-off configuration
-`signoff/kilgore_jtl_r13.toml` and views (`views/release-1.3/`, run R34: setup +1.009 ns and hold +0.130 ns
+`signoff/kilgore_jtl_r13.toml` and views (`views/release-1.3/`, run R34 on the RTL of commit 5f70639: setup +1.009 ns and hold +0.130 ns
 by the flow's final report, 155.97 mW and 0.67% IR drop by `signoff --only power,ir` on the same layout,
 routed with no DRC marker from the router) are committed. No `make signoff` of release 1.3 has run. The
 bench's `resets` run fails on release 1.3 (listed in `signoff/pending`): it expects a commit set up at the
