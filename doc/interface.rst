@@ -482,8 +482,9 @@ only while the request is up. Outcomes where requests meet:
 - A commit while a set is SCHEDULED is refused (``apb_pslverr``) and has no effect. SCHEDULED lasts
   until the new read schedule has started, so that a second change cannot overtake the first one's
   switch of schedules.
-- A commit or an arm is refused and has no effect when STATUS.DCLK_RESET is 1 as it would start, or
-  when STATUS.DCLK_RESET rises before the ``dclk`` side's answer has reached ``pclk``. Nothing is
+- A commit or an arm is refused and has no effect when a STATUS read set up at the same ``pclk`` edge
+  would return DCLK_RESET at 1, when STATUS.DCLK_RESET is 1 as the request would start, or when
+  STATUS.DCLK_RESET rises before the ``dclk`` side's answer has reached ``pclk``. Nothing is
   replayed when the reset ends. For a request left unanswered when ``drst_n`` falls, ``apb_pready``
   and ``apb_pslverr`` rise at the fourth ``pclk`` edge after the fall, or at the fifth when the fall
   meets an edge's setup and hold window.

@@ -72,7 +72,9 @@ Crossings
   commit and arm handshakes, the status copy and STATUS.DCLK_RESET all read that synchronizer, and
   every ``pclk`` register sees the state change at the same edge. While it shows reset, a commit or
   arm is withdrawn and answered with ``apb_pslverr``, so no request is left standing to be replayed
-  when ``dclk`` leaves reset.
+  when ``dclk`` leaves reset. A request also needs the state from before the edge that took it, one
+  more register behind the synchronizer, so that it is refused whenever a read taken at that edge
+  returns DCLK_RESET at 1.
 - ``dclk`` to ``pclk``, status. A continuous four-phase snapshot loop carries the status, the active
   set and the events accumulated since the previous snapshot. The held words are stable while the
   synchronized acknowledge qualifies them.
