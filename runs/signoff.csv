@@ -47,3 +47,19 @@ kilgore_jtl_lp,setup_slack_ns,0.964292
 kilgore_jtl_lp,synth_cells,67705
 kilgore_jtl_lp,timed_endpoints,34478
 kilgore_jtl_lp,wire_length_um,7.88203e+06
+kilgore_jtl_r13,bench_cycles,5
+kilgore_jtl_r13,bench_throughput_gbps,20.48
+kilgore_jtl_r13,cell_area_um2,700888
+kilgore_jtl_r13,core_area_um2,4.46285e+06
+kilgore_jtl_r13,die_area_um2,4.55854e+06
+kilgore_jtl_r13,excepted_endpoints,4574
+kilgore_jtl_r13,exceptions,14
+kilgore_jtl_r13,hold_slack_ns,0.068386
+kilgore_jtl_r13,latency_spread_cycles,0
+kilgore_jtl_r13,max_delays_ns,83.611
+kilgore_jtl_r13,period_ns,12.5
+kilgore_jtl_r13,power_mw,156.051
+kilgore_jtl_r13,setup_slack_ns,0.340155
+kilgore_jtl_r13,synth_cells,67632
+kilgore_jtl_r13,timed_endpoints,34486
+kilgore_jtl_r13,wire_length_um,7.95822e+06
