@@ -625,6 +625,52 @@ require, where release 1.1's loaded on every edge (design review LP10).
 
 The committed LEF and models of release 1.2 are in ``views/release-1.2/``.
 
+Release 1.3
+-----------
+
+Release 1.3 mends the read schedule's restart at a SYSREF capture and the crossing of the ``dclk``
+reset state to ``pclk``. Registers, ports and modes are those of release 1.2. What the ports show
+changes only here ("Kilgore-JTL ports and registers", sections "SYSREF and the LMFC", "Resets" and
+"Commits and mode changes"):
+
+- A capture that moves the LMFC loses at most the rows of the multiframe that the old schedule is
+  reading when the restarted one starts, since the old schedule reads on until then. A capture on an
+  existing boundary while a change is scheduled cancels the change and loses no row, unless the old
+  schedule has already ended or the new set's has already started. With RBD - LEAD at 3 the restart no
+  longer waits a multiframe. A system that re-arms a periodic SYSREF around a mode change therefore
+  keeps its samples.
+- STATUS.DCLK_RESET, the status registers and the refusal of a commit or arm follow one copy of the
+  ``dclk`` reset state, synchronized on ``pclk`` for both edges. A commit or arm is refused when a STATUS
+  read set up at the same ``pclk`` edge would return DCLK_RESET at 1, so software that waits for
+  DCLK_RESET to read 0 before it commits, as the power-up sequence above says, is never refused for the
+  reset.
+
+Release 1.3 is a new layout of its own netlist with release 1.2's settings, core, pins, pin order,
+outline, supply pins, constraints and port budgets, so the block drops into release 1.2's place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.2
+   * - GDS, netlists with and without supply pins, SPEF
+     - new placement, clock tree and routing of release 1.3's netlist
+   * - Abstract LEF
+     - same pins, order and outline; new antenna figures of the pins
+   * - ``func`` timing models at ss, tt and ff
+     - new arc figures at every port from the new tree and placement
+   * - SDC, chip clock definitions
+     - none
+   * - Scan chains
+     - stitched anew by location: chains 0 to 5 (``dclk``) hold 963 or 964 flops each, and chains 6
+       (``fclk``) and 7 (``pclk``) hold 485 and 414, three more on ``pclk`` for the reset state's
+       synchronizer and the request's copy of it; the longest load takes 964 shift cycles, and the chains
+       hold 6,678 flops
+   * - Power and IR drop
+     - 156.1 mW on the workload at tt, against 155.7 mW; static IR drop 0.634%, against 0.603%
+
+The committed LEF and models of release 1.3 are in ``views/release-1.3/``.
+
 Sign-off and open items
 -----------------------
 
@@ -654,6 +700,14 @@ release 1.1's should time the block again from release 1.2's models. Release 1.2
 (commit f3cf2d1) failed DRC at 7 ``SET_B`` pins, where the router's contact merged with one that the
 cell's GDS has and its LEF leaves out; its views were replaced by those of R32's layout, which was routed
 with those contacts known.
+
+Release 1.3's figures come from run R36, ``make signoff`` from a clean clone of commit aad94f5, which laid
+out release 1.2 as the frozen start and signed off release 1.3 (``SIGNOFF PASS``, 31 checks passed, DRC
+clean and ``frozen`` among them): 156.1 mW on the workload at tt, setup +0.340 ns, hold +0.068 ns, IR drop
+0.634%, LVS clean, and release 1.2's ports, pins, pin order and outline. Its clock report gives 3.407 ns of
+``dclk`` and ``gclk`` insertion and 0.499 ns of skew with OCV, ``fclk`` 2.068 and 0.251 ns, and a gated
+share of 88.8%. Its tree is new, so a chip that balanced its tree to release 1.2's should time the block
+again from release 1.3's models.
 
 These remain open whatever the verdict:
 

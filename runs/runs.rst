@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is the worst setup slack on ``dclk`` at the slow corner
 with 5% OCV and 3% uncertainty; hold is the worst at the fast corner. Area is standard-cell area
-without the SRAMs. Records: ``2026-12-20-rN-*.rst`` and ``2026-12-21-rN-*.rst``.
+without the SRAMs. Records: ``2026-12-20-rN-*.rst``, ``2026-12-21-rN-*.rst`` and ``2026-12-22-rN-*.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +415,38 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst`` and ``2026-12-21-rN-*.rst``.
      - as R32
      - release bars pass: ``SIGNOFF PASS kilgore_jtl_lp`` (32 passed, ``record`` within R32's figures,
        ``frozen`` and goals held)
+   * - R34
+     - release 1.3, first RTL patch (5f70639)
+     - ``make r13-layout`` and ``make handoff-r13`` in the working build and in a trial clone (identical
+       final DEFs); ``signoff --only slack,electrical`` and ``--only power,ir``
+     - +1.127
+     - 0
+     - +0.092
+     - not read
+     - 0 (router)
+     - not read
+     - 155.97 mW, IR drop 0.67%; the bench's ``resets`` run failed on this RTL, so it was not signed off
+   * - R35
+     - release 1.3 (3d2b545)
+     - ``make r13-layout``, ``make r13-picture``, ``make handoff-r13`` in the working build (13 min 26 s);
+       ``signoff --only slack,electrical``
+     - +0.340
+     - 0
+     - +0.068
+     - 1,497 gcell edges at global routing, none after detailed routing
+     - 0 (router)
+     - 0.701
+     - the request decided on the reset state that a read at the same edge returns; ``resets`` passes;
+       views committed in aad94f5
+   * - R36
+     - release 1.3 commit aad94f5
+     - whole ``make signoff`` from a fresh clone with ``--record``, empty build folder: releases 1.2 and
+       1.3 laid out, release 1.3 signed off with its own scripts (49 min 29 s)
+     - +0.340
+     - 0
+     - +0.068
+     - as R35
+     - 0 (KLayout deck)
+     - 0.701
+     - ``SIGNOFF PASS kilgore_jtl_r13`` (31 passed; 156.05 mW, ``frozen`` kept), every own script passes;
+       the layout is R35's byte for byte

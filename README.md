@@ -7,7 +7,7 @@ sample slots of 16 bits onto a gapped clock. A 160-bit pass-through bus with thr
 crosses the block on its own clock, and APB holds the mode registers. The design is one flat level,
 `kilgore_jtl`, at about 67,000 synthesized cells and eight SRAM macros, with an 80 MHz link clock.
 
-![Layout of release 1.2, the low-power revision, with its placement regions (run R32)](runs/layout_final_r32_lp.png)
+![Layout of release 1.3, with its placement regions (run R35; R36 rebuilt it byte for byte)](runs/layout_final_r35_r13.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration are in
@@ -16,33 +16,36 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ## Targets and results
 
-Release 1.2 is a low-power revision of release 1.1: the same function, pins and outline in a new layout,
-at 12.6% less power on the workload. Figures are from run R32 (`make signoff SIGNOFF_FLAGS=--record` in a
+Release 1.3 mends the read schedule's restart at SYSREF captures and the crossing of the `dclk` reset
+state to `pclk`, in a new layout with release 1.2's pins and outline. Its figures are from run R36 (`make
+signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit aad94f5, which lays out releases 1.2 and 1.3
+and signs off release 1.3 with the project's own scripts; `SIGNOFF PASS`). Release 1.2 is a low-power
+revision of release 1.1: the same function, pins and outline in a new layout, at 12.6% less power on the
+workload. The figures of releases 1.0 to 1.2 are from run R32 (`make signoff SIGNOFF_FLAGS=--record` in a
 fresh clone of commit 6fb1cc2, which builds releases 1.0, 1.1 and 1.2 to GDS, runs the sign-off of all
-three and the project's own scripts on each; `SIGNOFF PASS` for all three), recorded in
-[runs/](runs/runs.rst). Figures that rest on the
-SRAM's typical-only view are marked as estimates.
+three and the project's own scripts on each; `SIGNOFF PASS` for all three). Runs are recorded in
+[runs/](runs/runs.rst). Figures that rest on the SRAM's typical-only view are marked as estimates.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
-|---|---|---|---|---|
-| Power on the workload, tt, 5 mW per SRAM | recorded; at most 160 mW for 1.2 | 177.9 mW; estimate | 178.2 mW; estimate | 155.7 mW; estimate |
-| Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s |
-| Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all 12 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs, RTL and routed netlist |
-| Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items; setup +1.224 ns, hold +0.077 ns | 45 of 45 items; setup +1.205 ns, hold +0.077 ns | 45 of 45 items; setup +0.964 ns, hold +0.054 ns |
-| `dclk` and `gclk` insertion, ss, OCV, SRAM clock pins included | at most 3.5 ns | 3.272 ns (3.116 ns midway) | 3.278 ns (3.122 ns midway) | 3.377 ns (3.216 ns midway) |
-| `dclk` and `gclk` skew, ss, OCV less CRPR, SRAM clock pins included | at most 0.6 ns | 0.508 ns (0.249 ns midway), partly an estimate | 0.512 ns (0.253 ns midway), partly an estimate | 0.538 ns (0.269 ns midway), partly an estimate |
-| `fclk` insertion and skew, ss, OCV | at most 3.0 and 0.5 ns | 2.130 and 0.214 ns | 2.131 and 0.215 ns | 2.140 and 0.335 ns |
-| `dclk` registers behind a clock gate | at least 85% | 88.7% (4,921 of 5,550) | 88.4% (4,921 of 5,566) | 88.8% (5,135 of 5,780) |
-| Regional gate enables met in both modes | every enable | 186 gates and copies | 186 gates and copies | 159 gates and copies |
-| Outline | about 2:1, die at most 4,561,000 um2 | core 2,988.62 x 1,493.28 um, 46.03%; die 4,558,544 um2 | unchanged (frozen) | release 1.1's outline, pins and pin order (frozen); 46.58% of the core |
-| Signal and grid layers | met1 to met4; grid met4 and met5 | as required | as required | as required |
-| Static IR drop, fed at the met5 pins | at most 2.5% per rail | 0.695%; estimate | 0.696%; estimate | 0.603%; estimate |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items | 19 of 19 items | 19 of 19 items |
-| DRC and LVS | no violation | 0 markers; LVS clean | 0 markers; LVS clean | 0 markers; LVS clean |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% | 96.7% and 85% | 90% and 80% |
-| Coverage of lines and branches | at least 90% | 100% and 99.68% | 100% and 99.68% | 100% and 99.69% |
-| Scan shift, four-state reset | every chain; no unknown control output | 8 chains, 6,421 flops; pass | 8 chains, 6,461 flops; pass | 8 chains, 6,675 flops; pass |
-| Every output equal to release 1.1's, every cycle, 15 bench runs | no difference | | | 30 of 30 runs (two simulators; `make lp-compare` in `.ci/run` of commit 6fb1cc2, beside R32) |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|---|---|
+| Power on the workload, tt, 5 mW per SRAM | recorded; at most 160 mW for 1.2 and 1.3 | 177.9 mW; estimate | 178.2 mW; estimate | 155.7 mW; estimate | 156.1 mW; estimate |
+| Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s |
+| Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all 12 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs, RTL and routed netlist | 5 cycles in all 20 bench runs, RTL and routed netlist |
+| Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items; setup +1.224 ns, hold +0.077 ns | 45 of 45 items; setup +1.205 ns, hold +0.077 ns | 45 of 45 items; setup +0.964 ns, hold +0.054 ns | 45 of 45 items; setup +0.340 ns, hold +0.068 ns |
+| `dclk` and `gclk` insertion, ss, OCV, SRAM clock pins included | at most 3.5 ns | 3.272 ns (3.116 ns midway) | 3.278 ns (3.122 ns midway) | 3.377 ns (3.216 ns midway) | 3.407 ns (3.245 ns midway) |
+| `dclk` and `gclk` skew, ss, OCV less CRPR, SRAM clock pins included | at most 0.6 ns | 0.508 ns (0.249 ns midway), partly an estimate | 0.512 ns (0.253 ns midway), partly an estimate | 0.538 ns (0.269 ns midway), partly an estimate | 0.499 ns (0.228 ns midway), partly an estimate |
+| `fclk` insertion and skew, ss, OCV | at most 3.0 and 0.5 ns | 2.130 and 0.214 ns | 2.131 and 0.215 ns | 2.140 and 0.335 ns | 2.068 and 0.251 ns |
+| `dclk` registers behind a clock gate | at least 85% | 88.7% (4,921 of 5,550) | 88.4% (4,921 of 5,566) | 88.8% (5,135 of 5,780) | 88.8% (5,135 of 5,780) |
+| Regional gate enables met in both modes | every enable | 186 gates and copies | 186 gates and copies | 159 gates and copies | 155 gates and copies |
+| Outline | about 2:1, die at most 4,561,000 um2 | core 2,988.62 x 1,493.28 um, 46.03%; die 4,558,544 um2 | unchanged (frozen) | release 1.1's outline, pins and pin order (frozen); 46.58% of the core | release 1.2's outline, pins and pin order (frozen); 46.62% of the core |
+| Signal and grid layers | met1 to met4; grid met4 and met5 | as required | as required | as required | as required |
+| Static IR drop, fed at the met5 pins | at most 2.5% per rail | 0.695%; estimate | 0.696%; estimate | 0.603%; estimate | 0.634%; estimate |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items | 19 of 19 items | 19 of 19 items | 19 of 19 items |
+| DRC and LVS | no violation | 0 markers; LVS clean | 0 markers; LVS clean | 0 markers; LVS clean | 0 markers; LVS clean |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% | 96.7% and 85% | 90% and 80% | 86.7% and 90% |
+| Coverage of lines and branches | at least 90% | 100% and 99.68% | 100% and 99.68% | 100% and 99.69% | 100% and 99.69% |
+| Scan shift, four-state reset | every chain; no unknown control output | 8 chains, 6,421 flops; pass | 8 chains, 6,461 flops; pass | 8 chains, 6,675 flops; pass | 8 chains, 6,678 flops; pass |
+| Every output equal to release 1.1's, every cycle, 15 bench runs | no difference | | | 30 of 30 runs (two simulators; `make lp-compare` in `.ci/run` of commit 6fb1cc2, beside R32) | not applicable: release 1.3 changes the rows at SYSREF captures |
 
 Release 1.2's power by class against release 1.1's (R27 and R32, `scripts/power_breakdown.py`): the
 crossbar distribution and SRAM read bus fell from 28.0 to 10.2 mW of switching, the clock network from
@@ -62,16 +65,36 @@ ECO targets of release 1.1 (its own goals in `signoff/kilgore_jtl_eco.toml`, der
 
 ## Status
 
-Release 1.3 (mends of the read schedule's restart at SYSREF captures and of the `dclk` reset state's
-crossing to `pclk`, `r13/`) is **open and not signed off**. Its RTL patch, bench runs (`capture_change`,
-`capture_move`, `capture_rbd3`, `capture_again`, `capture_cancel`), make targets, sign-off configuration
-`signoff/kilgore_jtl_r13.toml` and views (`views/release-1.3/`, run R34 on the RTL of commit 5f70639: setup +1.009 ns and hold +0.130 ns
-by the flow's final report, 155.97 mW and 0.67% IR drop by `signoff --only power,ir` on the same layout,
-routed with no DRC marker from the router) are committed. No `make signoff` of release 1.3 has run. The
-bench's `resets` run fails on release 1.3 (listed in `signoff/pending`): it expects a commit set up at the
-fourth `pclk` edge after the `dclk` synchronizer releases to be refused, and the RTL accepts it. `make
-signoff` now signs off release 1.3 alone unless `SIGNOFF_RELEASES` names more. The figures below are
-release 1.2's.
+Release 1.3 is **signed off**: in R36, `make signoff` from a clean checkout of commit aad94f5 laid out
+releases 1.2 and 1.3 and gave `SIGNOFF PASS kilgore_jtl_r13` (31 checks passed; levels, faults and record
+not applicable), and every own script passed. `signoff/pending` is empty. The release 1.3 figures of
+this README come from R36 on commit aad94f5.
+
+Closed for release 1.3:
+- The read schedule's restart at a SYSREF capture: the bench runs `capture_change`, `capture_move` and
+  `capture_rbd3` fail on release 1.2's RTL and pass on release 1.3's, and `capture_again` and
+  `capture_cancel` pass on release 1.3's.
+- The `dclk` reset state on `pclk`: the synchronizer `u_drst_state_sync` is named in the sign-off's reset
+  crossing entry with its reason (`crossings` 8 of 8). The bench's `resets` run, which failed on the
+  first patch (R34), passes since a request also reads the state from before the edge that took it.
+- The layout (R35, rebuilt in R36): the power goal (156.05 mW against at most 160 mW), setup and hold in
+  both modes at every corner, the clock targets, IR drop, electrical limits, `frozen` against release
+  1.2's layout, DRC and LVS clean, mutants and coverage, and every own script (proof of the final
+  netlist with the test pins free, scan shift, four-state reset, clock report, floorplan and scan check,
+  latency in all 20 bench runs).
+- Views in `views/release-1.3/` from R35's layout, which R36 rebuilt byte for byte (`rebuilt` 4 of 4).
+
+Open for release 1.3:
+- Surviving mutants of R36: 5 and 21 of the draw over all (release 1.2's learning of the depths taken,
+  as in release 1.2), 22 (bit 4 of `old_length` in the comparison that starts a restart in the capture
+  cycle, in code that release 1.3 changed), and 24, 90 and 95 (`u_lmfc.south_enable`, `u_lmfc.read_index`
+  and lane 4's `second_age` never reset). No run kills them yet.
+- Setup slack is +0.340 ns, against +0.964 ns in release 1.2. The ECO stage's hold repair on this layout
+  took it from +1.041 to +0.337 ns by the stage's own extraction (record R35); the stage is shared with
+  releases 1.0 to 1.2, whose layouts it would change, and was left as it is.
+- `flow/scan_stitch.tcl` does not recognise a synchronizer's first stage whose D input comes through the
+  `test_mode` mux, as in `u_drst_state_sync`. In R36 no chain ends there and `crossings` passes, but
+  nothing in the stitch prevents it.
 
 Release 1.2 is **signed off**: in R32, `make signoff` from a clean checkout of commit 6fb1cc2 built
 releases 1.0, 1.1 and 1.2 to GDS and gave `SIGNOFF PASS` for all three (30, 31 and 31 checks passed), and
@@ -141,6 +164,42 @@ Open:
   - `lanes` at 10.0 ns fails with ERROR.UNPACK_MISS still set after clearing ("register 0x00c reads
     0x00000002"). The bench clears ERROR as soon as its drain ends, and the last row's event met the
     clearing write on the same `pclk` edge, where the ERROR rule keeps the bit set.
+
+## Release 1.3
+
+Release 1.3 is commit aad94f5: release 1.2's function with the read schedule's restart at SYSREF
+captures and the crossing of the `dclk` reset state to `pclk` mended, in a new layout with release 1.2's
+settings, pins and outline. Its sign-off is run R36 ([record](runs/2026-12-22-r36-release-1.3-signoff.rst),
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of that commit). Its layouts are R34, on the first
+RTL patch, and R35, on the patch that is released ([record](runs/2026-12-22-r35-release-1.3-layouts.rst));
+R36 rebuilt R35's layout from scratch, and `rebuilt` found its views equal to the committed ones.
+
+Changes since release 1.2:
+
+- An RTL patch (`r13/capture_rtl.patch`, on release 1.2's RTL), in `jtl_lmfc`, `jtl_cfg_cdc` and the top:
+  - At a capture that moves the LMFC, the old read schedule reads on until the restarted one shows read
+    index -3, so only the multiframe then in progress can be lost; with RBD - LEAD at 3 the restart starts
+    in the capture cycle rather than a multiframe later.
+  - A capture at or before the boundary B of a scheduled change cancels it and restarts the schedule only
+    where the old schedule has already ended or the new set's has already started, so a capture on an
+    existing boundary loses no row.
+  - The `pclk` logic reads the `dclk` reset state only through the two-flop synchronizer
+    `u_drst_state_sync` behind the reset synchronizer, and a commit or arm is decided also on the state
+    from before the edge that took it, so it is refused whenever a STATUS read set up at the same edge
+    returns DCLK_RESET at 1.
+  - The interface states where the old schedule ends at a capture, a second capture before the restart
+    included, and the timing of STATUS.DCLK_RESET and of the refusal ("Kilgore-JTL ports and registers",
+    sections "Resets", "SYSREF and the LMFC" and "Commits and mode changes").
+- A bench patch (`r13/capture_bench.patch`, on release 1.1's bench) with the runs `capture_change`,
+  `capture_move` and `capture_rbd3`, one for each of the three restart defects, which fail on release
+  1.2's RTL and pass on release 1.3's, and `capture_again` and `capture_cancel` for a second capture and
+  a capture that cancels a change; the `resets` run checks the new reset state timing. The workload run
+  and `tests/cases/` are unchanged.
+- `signoff/kilgore_jtl_r13.toml` with the locked `signoff/kilgore_jtl_r13.limits.toml` (release 1.2's
+  limits, power goal included); its reset crossing entry names `u_drst_state_sync`.
+- A new layout of release 1.3's netlist in `build/flow-r13`, and views in `views/release-1.3/`.
+
+Release 1.3 needed no ECO and no metal change, so no such script or patch was written for it.
 
 ## Release 1.2
 
@@ -224,14 +283,23 @@ design and bench checks on the patched RTL, and the patched bench's three lane-l
 four-state simulator. For release 1.2 it applies `lp/low_power_rtl.patch` on top and runs the same three
 checks of its own configuration with release 1.1's bench, the lane-loss runs in the simulator, and `make
 lp-compare`, which runs releases 1.2 and 1.1 side by side under all 15 bench runs in both simulators and
-fails on any output that differs in any cycle. The sign-off's bench check runs only the twelve runs of a
+fails on any output that differs in any cycle. For release 1.3 it applies `r13/capture_rtl.patch` on release
+1.2's RTL and `r13/capture_bench.patch` on release 1.1's bench, runs the lock, design and bench checks of
+`signoff/kilgore_jtl_r13.toml`, and runs its eight extra runs (the lane-loss and capture runs) in the
+four-state simulator (`make r13-bench-check`). The sign-off's bench check runs only the twelve runs of a
 design description; the lane-loss runs stand in the configurations as an extra bench, which counts for
 mutants and coverage, so the simulator runs are what pass or fail them in CI. The mutants and coverage
-of releases 1.1 and 1.2, and release 1.2's layout, do not fit in CI's 20 minutes and run in `make
+of releases 1.1, 1.2 and 1.3, and the layouts, do not fit in CI's 20 minutes and run in `make
 signoff`. Release 1.0's mutants run beside the rest, which keeps `.ci/run` at 20 minutes (a clean clone
 of commit 6fb1cc2 with an empty HOME, beside a sign-off run, R32).
 
-`make signoff` rebuilds everything from a clean checkout: release 1.0's layout to GDS with its ECO
+`make signoff` rebuilds from a clean checkout what the releases named in `SIGNOFF_RELEASES` need,
+and signs them off one after the other: release 1.3 alone by default, all four with
+`SIGNOFF_RELEASES="1.0 1.1 1.2 1.3"`. For release 1.3 it lays out release 1.2 (whose final DEF is
+release 1.3's frozen start) and release 1.3 side by side, then runs `make signoff-r13`: the hand-off
+views, the whole `signoff` run of `signoff/kilgore_jtl_r13.toml`, and the same own scripts as below on
+release 1.3's layout, with the latency in all 20 runs of its bench. For the earlier releases: release
+1.0's layout to GDS with its ECO
 stage, the hand-off views, the whole `signoff` run, then the project's own scripts on the same layout
 (the proof of the final netlist against the CI stage's with the test pins free, scan shift on all eight
 chains, the four-state reset run, the clock report, the floorplan and scan check on the final DEF, and
@@ -241,10 +309,10 @@ release 1.2's layout from its own netlist to GDS and the same steps on it, with 
 netlist against its own CI stage's. The sign-offs run one after the other; release 1.2's layout runs
 beside release 1.0's, each a make of its own (3 h 46 min in all in R32). `SIGNOFF_FLAGS=--record` writes the
 runs' figures to `runs/signoff.csv`. `make handoff` builds the views for chip integration from the
-final layout into `build/handoff/`, reads each one back, and writes a manifest; `make handoff-eco` and
-`make handoff-lp` do the same for releases 1.1 and 1.2. The abstract LEF and the timing models are
-committed under `views/` (release 1.0), `views/release-1.1/` and `views/release-1.2/`, and each sign-off
-compares them with the ones just built.
+final layout into `build/handoff/`, reads each one back, and writes a manifest; `make handoff-eco`,
+`make handoff-lp` and `make handoff-r13` do the same for releases 1.1, 1.2 and 1.3. The abstract LEF and the timing models are
+committed under `views/` (release 1.0), `views/release-1.1/`, `views/release-1.2/` and
+`views/release-1.3/`, and each sign-off compares them with the ones just built.
 
 | Target | What it does |
 |---|---|
@@ -270,11 +338,16 @@ compares them with the ones just built.
 | `make lp-place lp-layout` | release 1.2's layout in `build/flow-lp`, to placement or to GDS |
 | `make handoff-lp handoff-selftest-lp signoff-lp` | hand-off views, their read-back on broken copies, and the sign-off with the own scripts, of release 1.2 |
 | `make lp-bench-check lp-bench-sim lp-compare` | release 1.2's lock, design and bench checks; its bench runs in the simulator; releases 1.2 and 1.1 side by side |
+| `make r13-rtl r13-bench r13-synth` | release 1.3's RTL and bench under `build/r13`, and its synthesis |
+| `make r13-place r13-layout r13-picture` | release 1.3's layout in `build/flow-r13` with release 1.2's settings, to placement or to GDS, and its picture |
+| `make handoff-r13 handoff-selftest-r13 signoff-r13` | hand-off views, their read-back on broken copies, and the sign-off with the own scripts, of release 1.3 |
+| `make r13-bench-check r13-bench-sim` | release 1.3's lock, design and bench checks with its extra runs in the simulator; every run of its bench in the simulator |
 
 `build/` holds every result; it may be a link to a larger disk. `signoff/kilgore_jtl.toml` is release
 1.0's sign-off configuration and `signoff/kilgore_jtl_eco.toml` release 1.1's, both with the locked
 limits of the specification in `signoff/kilgore_jtl.limits.toml`; `signoff/kilgore_jtl_lp.toml` is
-release 1.2's, with `signoff/kilgore_jtl_lp.limits.toml`, which adds the power goal. Run records and the run table are in
+release 1.2's, with `signoff/kilgore_jtl_lp.limits.toml`, which adds the power goal; `signoff/kilgore_jtl_r13.toml`
+is release 1.3's, with `signoff/kilgore_jtl_r13.limits.toml`, which holds release 1.2's limits. Run records and the run table are in
 [runs/](runs/runs.rst).
 
 ## Tools
@@ -295,11 +368,12 @@ Verilator 5, KLayout's Python module for pictures, Tcl 8.6 (`tclsh`) for the clo
 | `tb/` | the self-checking testbench |
 | `eco/` | release 1.1's RTL and bench patches and its design description for the sign-off |
 | `lp/` | release 1.2's RTL patch on release 1.1's RTL and its design description for the sign-off |
+| `r13/` | release 1.3's RTL patch on release 1.2's RTL, its bench patch on release 1.1's bench, and its design description |
 | `model/` | the Python reference model and the generators of `tests/cases/`, the candidate table and the integration notes' mode table |
 | `tests/` | the model's tests, the generated bench cases, and release 1.0's surviving mutants as patches |
 | `constraints/` | SDC for the `func` and `shift` modes, and the layout flow's own |
 | `flow/`, `scripts/` | floorplan, layout hooks, scan, trunk, ECO stage, checks, hand-off and pictures |
-| `views/` | the committed abstract LEF and timing models, written by `make handoff` (releases 1.1 and 1.2 in `views/release-1.1/` and `views/release-1.2/`) |
+| `views/` | the committed abstract LEF and timing models, written by `make handoff` (releases 1.1 to 1.3 in `views/release-1.1/` to `views/release-1.3/`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review |
