@@ -147,10 +147,10 @@ committed = "views/release-1.3/kilgore_jtl_func_*.lib"
 built = "build/handoff-r13/kilgore_jtl_func_*.lib"
 
 # LANE LOSS AND CAPTURE RUNS
-# design.json holds twelve runs at most, so the runs of ERROR.LANE_LOST and of the read schedule at SYSREF
-# captures stand here.
+# design.json holds twelve runs at most, so the runs of ERROR.LANE_LOST, of the read schedule at SYSREF
+# captures and of the staging depths in use stand here.
 [[extra_bench]]
 top = "kilgore_jtl_tb"
 files = ["build/r13/tb/kilgore_jtl_tb.sv"]
 plusargs = ["+test=lost_lanes", "+test=lost_change", "+test=lost_resets", "+test=capture_change", "+test=capture_move",
-  "+test=capture_rbd3", "+test=capture_again", "+test=capture_cancel"]
+  "+test=capture_rbd3", "+test=capture_again", "+test=capture_cancel", "+test=capture_short", "+test=depths"]
