@@ -701,7 +701,7 @@ release 1.1's should time the block again from release 1.2's models. Release 1.2
 cell's GDS has and its LEF leaves out; its views were replaced by those of R32's layout, which was routed
 with those contacts known.
 
-Release 1.3's figures come from run R36, ``make signoff`` from a clean clone of commit aad94f5, which laid
+Release 1.3's figures come from run R38, ``make signoff`` from a clean clone of commit 3bdbb7a, which laid
 out release 1.2 as the frozen start and signed off release 1.3 (``SIGNOFF PASS``, 31 checks passed, DRC
 clean and ``frozen`` among them): 156.1 mW on the workload at tt, setup +0.340 ns, hold +0.068 ns, IR drop
 0.634%, LVS clean, and release 1.2's ports, pins, pin order and outline. Its clock report gives 3.407 ns of
@@ -721,3 +721,6 @@ These remain open whatever the verdict:
 - Every figure listed under "Figures that rest on the SRAM's typical view".
 - Release 1.2's test patterns must be made from its own netlist (design review LP10), and for a set
   outside the legal set its rows can differ from release 1.1's (LP4).
+- Release 1.3's mutants 24, 90 and 95 (registers that are never reset) survive R38. We found by reasoning,
+  not by proof, that none can show at the ports under legal use. Release 1.3's test patterns must also
+  come from its own netlist.

@@ -450,3 +450,27 @@ without the SRAMs. Records: ``2026-12-20-rN-*.rst``, ``2026-12-21-rN-*.rst`` and
      - 0.701
      - ``SIGNOFF PASS kilgore_jtl_r13`` (31 passed; 156.05 mW, ``frozen`` kept), every own script passes;
        the layout is R35's byte for byte
+   * - R37
+     - release 1.3 commit e6b7e5c
+     - whole ``make signoff`` from a fresh clone with ``--record``, with the bench runs ``capture_short`` and
+       ``depths`` (50 min 31 s)
+     - +0.340
+     - 0
+     - +0.068
+     - as R35
+     - 0 (KLayout deck)
+     - 0.701
+     - ``SIGNOFF PASS kilgore_jtl_r13``, every own script passes; mutants 21 and 22 caught, 5 still survives
+       (it mutates position 29 alone), 108 unproved with CI beside it
+   * - R38
+     - release 1.3 commit 3bdbb7a
+     - whole ``make signoff`` from a fresh clone with ``--record``, ``depths`` with an eight-lane mode for
+       position 29 (40 min 54 s)
+     - +0.340
+     - 0
+     - +0.068
+     - as R35
+     - 0 (KLayout deck)
+     - 0.701
+     - release 1.3 signed off: ``SIGNOFF PASS kilgore_jtl_r13`` (31 passed), every own script passes,
+       mutants 96.7% and 90%, survivors 24, 90 and 95 (never reset); the layout is R35's byte for byte

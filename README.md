@@ -7,7 +7,7 @@ sample slots of 16 bits onto a gapped clock. A 160-bit pass-through bus with thr
 crosses the block on its own clock, and APB holds the mode registers. The design is one flat level,
 `kilgore_jtl`, at about 67,000 synthesized cells and eight SRAM macros, with an 80 MHz link clock.
 
-![Layout of release 1.3, with its placement regions (run R35; R36 rebuilt it byte for byte)](runs/layout_final_r35_r13.png)
+![Layout of release 1.3, with its placement regions (run R35; R36 to R38 rebuilt it byte for byte)](runs/layout_final_r35_r13.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration are in
@@ -17,8 +17,8 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 ## Targets and results
 
 Release 1.3 mends the read schedule's restart at SYSREF captures and the crossing of the `dclk` reset
-state to `pclk`, in a new layout with release 1.2's pins and outline. Its figures are from run R36 (`make
-signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit aad94f5, which lays out releases 1.2 and 1.3
+state to `pclk`, in a new layout with release 1.2's pins and outline. Its figures are from run R38 (`make
+signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 3bdbb7a, which lays out releases 1.2 and 1.3
 and signs off release 1.3 with the project's own scripts; `SIGNOFF PASS`). Release 1.2 is a low-power
 revision of release 1.1: the same function, pins and outline in a new layout, at 12.6% less power on the
 workload. The figures of releases 1.0 to 1.2 are from run R32 (`make signoff SIGNOFF_FLAGS=--record` in a
@@ -30,7 +30,7 @@ three and the project's own scripts on each; `SIGNOFF PASS` for all three). Runs
 |---|---|---|---|---|---|
 | Power on the workload, tt, 5 mW per SRAM | recorded; at most 160 mW for 1.2 and 1.3 | 177.9 mW; estimate | 178.2 mW; estimate | 155.7 mW; estimate | 156.1 mW; estimate |
 | Throughput, sustained eight-lane workload | at least 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s | 20.48 Gb/s |
-| Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all 12 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs, RTL and routed netlist | 5 cycles in all 20 bench runs, RTL and routed netlist |
+| Lane port to sample port beyond the release delay | at most 7 cycles, same in every mode | 5 cycles in all 12 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs, RTL and routed netlist | 5 cycles in all 15 bench runs, RTL and routed netlist | 5 cycles in all 22 bench runs, RTL and routed netlist |
 | Setup and hold, `func` and `shift`, every corner, extracted, 5% OCV | no negative slack | 45 of 45 items; setup +1.224 ns, hold +0.077 ns | 45 of 45 items; setup +1.205 ns, hold +0.077 ns | 45 of 45 items; setup +0.964 ns, hold +0.054 ns | 45 of 45 items; setup +0.340 ns, hold +0.068 ns |
 | `dclk` and `gclk` insertion, ss, OCV, SRAM clock pins included | at most 3.5 ns | 3.272 ns (3.116 ns midway) | 3.278 ns (3.122 ns midway) | 3.377 ns (3.216 ns midway) | 3.407 ns (3.245 ns midway) |
 | `dclk` and `gclk` skew, ss, OCV less CRPR, SRAM clock pins included | at most 0.6 ns | 0.508 ns (0.249 ns midway), partly an estimate | 0.512 ns (0.253 ns midway), partly an estimate | 0.538 ns (0.269 ns midway), partly an estimate | 0.499 ns (0.228 ns midway), partly an estimate |
@@ -42,7 +42,7 @@ three and the project's own scripts on each; `SIGNOFF PASS` for all three). Runs
 | Static IR drop, fed at the met5 pins | at most 2.5% per rail | 0.695%; estimate | 0.696%; estimate | 0.603%; estimate | 0.634%; estimate |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 19 of 19 items | 19 of 19 items | 19 of 19 items | 19 of 19 items |
 | DRC and LVS | no violation | 0 markers; LVS clean | 0 markers; LVS clean | 0 markers; LVS clean | 0 markers; LVS clean |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% | 96.7% and 85% | 90% and 80% | 86.7% and 90% |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% | 96.7% and 85% | 90% and 80% | 96.7% and 90% |
 | Coverage of lines and branches | at least 90% | 100% and 99.68% | 100% and 99.68% | 100% and 99.69% | 100% and 99.69% |
 | Scan shift, four-state reset | every chain; no unknown control output | 8 chains, 6,421 flops; pass | 8 chains, 6,461 flops; pass | 8 chains, 6,675 flops; pass | 8 chains, 6,678 flops; pass |
 | Every output equal to release 1.1's, every cycle, 15 bench runs | no difference | | | 30 of 30 runs (two simulators; `make lp-compare` in `.ci/run` of commit 6fb1cc2, beside R32) | not applicable: release 1.3 changes the rows at SYSREF captures |
@@ -65,10 +65,12 @@ ECO targets of release 1.1 (its own goals in `signoff/kilgore_jtl_eco.toml`, der
 
 ## Status
 
-Release 1.3 is **signed off**: in R36, `make signoff` from a clean checkout of commit aad94f5 laid out
+Release 1.3 is **signed off**: in R38, `make signoff` from a clean checkout of commit 3bdbb7a laid out
 releases 1.2 and 1.3 and gave `SIGNOFF PASS kilgore_jtl_r13` (31 checks passed; levels, faults and record
 not applicable), and every own script passed. `signoff/pending` is empty. The release 1.3 figures of
-this README come from R36 on commit aad94f5.
+this README come from R38 on commit 3bdbb7a. R36 (commit aad94f5) and R37 (commit e6b7e5c) had also given
+`SIGNOFF PASS` on the same layout, with a bench that lacked the runs written against their surviving
+mutants.
 
 Closed for release 1.3:
 - The read schedule's restart at a SYSREF capture: the bench runs `capture_change`, `capture_move` and
@@ -77,23 +79,28 @@ Closed for release 1.3:
 - The `dclk` reset state on `pclk`: the synchronizer `u_drst_state_sync` is named in the sign-off's reset
   crossing entry with its reason (`crossings` 8 of 8). The bench's `resets` run, which failed on the
   first patch (R34), passes since a request also reads the state from before the edge that took it.
-- The layout (R35, rebuilt in R36): the power goal (156.05 mW against at most 160 mW), setup and hold in
-  both modes at every corner, the clock targets, IR drop, electrical limits, `frozen` against release
-  1.2's layout, DRC and LVS clean, mutants and coverage, and every own script (proof of the final
+- The layout (R35, rebuilt in R36 to R38): the power goal (156.05 mW against at most 160 mW), setup and
+  hold in both modes at every corner, the clock targets, IR drop, electrical limits, `frozen` against
+  release 1.2's layout, DRC and LVS clean, mutants and coverage, and every own script (proof of the final
   netlist with the test pins free, scan shift, four-state reset, clock report, floorplan and scan check,
-  latency in all 20 bench runs).
-- Views in `views/release-1.3/` from R35's layout, which R36 rebuilt byte for byte (`rebuilt` 4 of 4).
+  latency in all 22 bench runs).
+- Views in `views/release-1.3/` from R35's layout, which R38 rebuilt byte for byte (`rebuilt` 4 of 4).
+- Surviving mutants 21 and 22 of R36 and 5 of R37 are caught by the runs `capture_short` and `depths`
+  (R38). Mutant 108, proved equivalent by the sign-off in R36 and R38, was reported as surviving in R37,
+  whose proof of it did not end while CI ran beside it.
 
 Open for release 1.3:
-- Surviving mutants of R36: 5 and 21 of the draw over all (release 1.2's learning of the depths taken,
-  as in release 1.2), 22 (bit 4 of `old_length` in the comparison that starts a restart in the capture
-  cycle, in code that release 1.3 changed), and 24, 90 and 95 (`u_lmfc.south_enable`, `u_lmfc.read_index`
-  and lane 4's `second_age` never reset). No run kills them yet.
+- Surviving mutants of R38: 24 of the draw over all (`u_lmfc.south_enable` never reset), and 90 and 95
+  of the control draw (`u_lmfc.read_index` and lane 4's `second_age` never reset). We found that none can
+  show at the ports under legal input, by reasoning and not by proof: `south_enable` clears at the first
+  `dclk` edge in reset and the one extra load it can pass is overwritten at the next schedule's start;
+  every reader of `read_index` is qualified by the reset `read_run`; and `second_age` is loaded from
+  `somf_age` at the lane's first start-of-multiframe word before it can count.
 - Setup slack is +0.340 ns, against +0.964 ns in release 1.2. The ECO stage's hold repair on this layout
   took it from +1.041 to +0.337 ns by the stage's own extraction (record R35); the stage is shared with
   releases 1.0 to 1.2, whose layouts it would change, and was left as it is.
 - `flow/scan_stitch.tcl` does not recognise a synchronizer's first stage whose D input comes through the
-  `test_mode` mux, as in `u_drst_state_sync`. In R36 no chain ends there and `crossings` passes, but
+  `test_mode` mux, as in `u_drst_state_sync`. In R38 no chain ends there and `crossings` passes, but
   nothing in the stitch prevents it.
 
 Release 1.2 is **signed off**: in R32, `make signoff` from a clean checkout of commit 6fb1cc2 built
@@ -167,12 +174,15 @@ Open:
 
 ## Release 1.3
 
-Release 1.3 is commit aad94f5: release 1.2's function with the read schedule's restart at SYSREF
+Release 1.3 is commit 3bdbb7a: release 1.2's function with the read schedule's restart at SYSREF
 captures and the crossing of the `dclk` reset state to `pclk` mended, in a new layout with release 1.2's
-settings, pins and outline. Its sign-off is run R36 ([record](runs/2026-12-22-r36-release-1.3-signoff.rst),
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of that commit). Its layouts are R34, on the first
-RTL patch, and R35, on the patch that is released ([record](runs/2026-12-22-r35-release-1.3-layouts.rst));
-R36 rebuilt R35's layout from scratch, and `rebuilt` found its views equal to the committed ones.
+settings, pins and outline. Its sign-off is run R38 ([record](runs/2026-12-22-r38-release-1.3-signoff.rst),
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of that commit); R36
+([record](runs/2026-12-22-r36-release-1.3-signoff.rst)) and R37 signed off the earlier commits aad94f5 and
+e6b7e5c, whose benches lacked the runs added against their surviving mutants. Its layouts are R34, on
+the first RTL patch, and R35, on the patch that is released
+([record](runs/2026-12-22-r35-release-1.3-layouts.rst)); R36 to R38 rebuilt R35's layout from scratch,
+and `rebuilt` found its views equal to the committed ones.
 
 Changes since release 1.2:
 
@@ -193,8 +203,11 @@ Changes since release 1.2:
 - A bench patch (`r13/capture_bench.patch`, on release 1.1's bench) with the runs `capture_change`,
   `capture_move` and `capture_rbd3`, one for each of the three restart defects, which fail on release
   1.2's RTL and pass on release 1.3's, and `capture_again` and `capture_cancel` for a second capture and
-  a capture that cancels a change; the `resets` run checks the new reset state timing. The workload run
-  and `tests/cases/` are unchanged.
+  a capture that cancels a change; the `resets` run checks the new reset state timing. Two more runs were
+  written against the surviving mutants of R36 and R37: `capture_short` (captures where RBD - LEAD - 3 is 16 - W, with
+  W of 24 and 20) and `depths` (modes in which a lane's deepest staged word is taken only by octets 0 to 3
+  of a frame word or, with eight lanes, only in octet 2, or a lane takes depth 1 and nothing deeper). The
+  workload run and `tests/cases/` are unchanged.
 - `signoff/kilgore_jtl_r13.toml` with the locked `signoff/kilgore_jtl_r13.limits.toml` (release 1.2's
   limits, power goal included); its reset crossing entry names `u_drst_state_sync`.
 - A new layout of release 1.3's netlist in `build/flow-r13`, and views in `views/release-1.3/`.
@@ -285,20 +298,21 @@ checks of its own configuration with release 1.1's bench, the lane-loss runs in 
 lp-compare`, which runs releases 1.2 and 1.1 side by side under all 15 bench runs in both simulators and
 fails on any output that differs in any cycle. For release 1.3 it applies `r13/capture_rtl.patch` on release
 1.2's RTL and `r13/capture_bench.patch` on release 1.1's bench, runs the lock, design and bench checks of
-`signoff/kilgore_jtl_r13.toml`, and runs its eight extra runs (the lane-loss and capture runs) in the
+`signoff/kilgore_jtl_r13.toml`, and runs its ten extra runs (the lane-loss, capture and depth runs) in the
 four-state simulator (`make r13-bench-check`). The sign-off's bench check runs only the twelve runs of a
 design description; the lane-loss runs stand in the configurations as an extra bench, which counts for
 mutants and coverage, so the simulator runs are what pass or fail them in CI. The mutants and coverage
 of releases 1.1, 1.2 and 1.3, and the layouts, do not fit in CI's 20 minutes and run in `make
-signoff`. Release 1.0's mutants run beside the rest, which keeps `.ci/run` at 20 minutes (a clean clone
-of commit 6fb1cc2 with an empty HOME, beside a sign-off run, R32).
+signoff`. Release 1.0's mutants run beside the rest, which keeps `.ci/run` under 20 minutes (a clean clone
+of commit 3bdbb7a with an empty HOME took 11 min 12 s after R38, and one of commit e6b7e5c 15 min 45 s
+beside R37).
 
 `make signoff` rebuilds from a clean checkout what the releases named in `SIGNOFF_RELEASES` need,
 and signs them off one after the other: release 1.3 alone by default, all four with
 `SIGNOFF_RELEASES="1.0 1.1 1.2 1.3"`. For release 1.3 it lays out release 1.2 (whose final DEF is
 release 1.3's frozen start) and release 1.3 side by side, then runs `make signoff-r13`: the hand-off
 views, the whole `signoff` run of `signoff/kilgore_jtl_r13.toml`, and the same own scripts as below on
-release 1.3's layout, with the latency in all 20 runs of its bench. For the earlier releases: release
+release 1.3's layout, with the latency in all 22 runs of its bench. For the earlier releases: release
 1.0's layout to GDS with its ECO
 stage, the hand-off views, the whole `signoff` run, then the project's own scripts on the same layout
 (the proof of the final netlist against the CI stage's with the test pins free, scan shift on all eight
